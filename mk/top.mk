@@ -21,6 +21,7 @@ TOP_NETLIST   := $(TOP_OUT)/synth/$(TOP).v
 TOP_FLOORPLAN := $(TOP_OUT)/2_floorplan.odb
 TOP_PLACED    := $(TOP_OUT)/3_place.odb
 TOP_CTS       := $(TOP_OUT)/4_cts.odb
+TOP_DETAILED  := $(TOP_OUT)/5_3_detailed.odb
 TOP_ROUTED    := $(TOP_OUT)/6_final.odb
 TOP_GDS       := $(TOP_OUT)/6_final.gds
 TOP_BUMPS     := $(TOP_OUT)/bumps.toml
@@ -42,13 +43,21 @@ TOP_FLOW_ENV = FLOW_OUT=$(TOP_OUT) FLOW_NETLIST=$(TOP_NETLIST) FLOW_MACROS= \
 top: place-top
 top-routed: gds-top
 
+# Stamps of the stages' own outputs follow their files.
+$(call stamp,$(TOP_NETLIST)):   $(TOP_NETLIST)
+$(call stamp,$(TOP_FLOORPLAN)): $(TOP_FLOORPLAN)
+$(call stamp,$(TOP_PLACED)):    $(TOP_PLACED)
+$(call stamp,$(TOP_CTS)):       $(TOP_CTS)
+$(call stamp,$(TOP_DETAILED)):  $(TOP_DETAILED)
+$(call stamp,$(TOP_OUT)/6_final.def): $(TOP_OUT)/6_final.def
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 # The slices and the PLL stay black boxes.
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+$(TOP_NETLIST): $(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl)
 	mkdir -p $(TOP_OUT)/synth
 	SYNTH_LEVEL=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_OUT=$(TOP_OUT)/synth SYNTH_BLACKBOXES="inr_slice pll_core" \
@@ -62,9 +71,9 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 # Every pin shape must lie inside the die and on a track of its layer.
 floorplan-top: $(TOP_FLOORPLAN)
 
-$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_VIEWS) $(SLICE_LEF) $(TOP_SETTINGS) flow/top/read.tcl \
+$(TOP_FLOORPLAN): $(call stamp,$(TOP_NETLIST) $(TOP_VIEWS) $(SLICE_LEF) $(TOP_SETTINGS) flow/top/read.tcl \
                   flow/top/floorplan.tcl flow/top/power.tcl flow/common/platform.tcl flow/common/scan.tcl \
-                  scripts/check_pins_top.py
+                  scripts/check_pins_top.py)
 	$(TOP_FLOW_ENV) $(PNR_RUN) flow/top/floorplan.tcl > $(TOP_OUT)/2_floorplan.log 2>&1 \
 	    || (tail -20 $(TOP_OUT)/2_floorplan.log; exit 1)
 	python3 scripts/check_pins_top.py $(TOP_OUT)/2_floorplan.def || (rm -f $@; exit 1)
@@ -74,7 +83,7 @@ $(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_VIEWS) $(SLICE_LEF) $(TOP_SETTINGS) flow/
 # ------------------------------------------------------------------------------
 place-top: $(TOP_PLACED)
 
-$(TOP_PLACED): $(TOP_FLOORPLAN) flow/top/place.tcl
+$(TOP_PLACED): $(call stamp,$(TOP_FLOORPLAN) flow/top/place.tcl)
 	$(TOP_FLOW_ENV) $(PNR_RUN) flow/top/place.tcl > $(TOP_OUT)/3_place.log 2>&1 \
 	    || (tail -20 $(TOP_OUT)/3_place.log; exit 1)
 
@@ -83,21 +92,27 @@ $(TOP_PLACED): $(TOP_FLOORPLAN) flow/top/place.tcl
 # ------------------------------------------------------------------------------
 cts-top: $(TOP_CTS)
 
-$(TOP_CTS): $(TOP_PLACED) $(TOP_SDC) flow/top/cts.tcl flow/top/figures.tcl
+$(TOP_CTS): $(call stamp,$(TOP_PLACED) $(TOP_SDC) flow/top/cts.tcl flow/top/figures.tcl)
 	$(TOP_FLOW_ENV) $(PNR_RUN) flow/top/cts.tcl > $(TOP_OUT)/4_cts.log 2>&1 \
 	    || (tail -20 $(TOP_OUT)/4_cts.log; exit 1)
 	grep -E '^(cts|clock)' $(TOP_OUT)/4_cts.log | tail -14
 
 # ------------------------------------------------------------------------------
-# Routing
+# Routing and closing
 # ------------------------------------------------------------------------------
-# The route also writes the DEF, the final netlist and the extracted SPEF.
+# The route ends with the detailed route. The closing stage then repairs on extracted wires,
+# fills, and writes the final database, DEF, netlist and extracted SPEF.
 route-top: $(TOP_ROUTED)
 
-$(TOP_ROUTED): $(TOP_CTS) $(TOP_SDC) flow/top/route.tcl flow/top/figures.tcl
+$(TOP_DETAILED): $(call stamp,$(TOP_CTS) $(TOP_SDC) flow/top/route.tcl flow/top/figures.tcl)
 	$(TOP_FLOW_ENV) $(PNR_RUN) flow/top/route.tcl > $(TOP_OUT)/5_route.log 2>&1 \
 	    || (tail -20 $(TOP_OUT)/5_route.log; exit 1)
 	grep -E '^(route|global route|clock)' $(TOP_OUT)/5_route.log
+
+$(TOP_ROUTED): $(call stamp,$(TOP_DETAILED) $(TOP_SDC) flow/top/eco.tcl flow/top/figures.tcl)
+	$(TOP_FLOW_ENV) $(PNR_RUN) flow/top/eco.tcl > $(TOP_OUT)/6_eco.log 2>&1 \
+	    || (tail -20 $(TOP_OUT)/6_eco.log; exit 1)
+	grep -E '^(eco|route|clock)' $(TOP_OUT)/6_eco.log
 
 $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef: $(TOP_ROUTED) ;
 
@@ -108,7 +123,7 @@ $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef: $(TOP_ROUTE
 # slices stay empty cells.
 gds-top: $(TOP_GDS)
 
-$(TOP_GDS): $(TOP_OUT)/6_final.def $(SLICE_GDS) flow/top/gds.py
+$(TOP_GDS): $(call stamp,$(TOP_OUT)/6_final.def $(SLICE_GDS) flow/top/gds.py)
 	GDS_TOP=$(TOP) GDS_DEF=$(TOP_OUT)/6_final.def GDS_OUT=$(TOP_GDS) \
 	GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	GDS_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -128,7 +143,7 @@ bumps-top: $(TOP_BUMPS)
 	sed -n '/^\[power\]/,/^$$/p' signoff/inr_top.toml | sed '/^$$/d' | diff -q - $(TOP_BUMPS) > /dev/null \
 	    || (echo "signoff/inr_top.toml: the power table differs from $(TOP_BUMPS)"; exit 1)
 
-$(TOP_BUMPS): $(TOP_FLOORPLAN) flow/top/bumps.tcl
+$(TOP_BUMPS): $(call stamp,$(TOP_FLOORPLAN) flow/top/bumps.tcl)
 	$(TOP_FLOW_ENV) $(PNR_RUN) flow/top/bumps.tcl > $(TOP_OUT)/bumps.log 2>&1 \
 	    || (tail -20 $(TOP_OUT)/bumps.log; exit 1)
 	grep '^bumps:' $(TOP_OUT)/bumps.log

@@ -143,11 +143,11 @@ write_db $build/4_1_tree.odb
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------------------------
-# Port budgets count from the mean clock arrival, which the tree has now set.
+# Port budgets count from the register clock pin nearest the mean arrival, which the
+# constraints pick as they are read: they are read again once the tree's wires are estimated.
 set ::clock_tree_built 1
-read_sdc constraints/inr_top.sdc
-
 estimate_parasitics -placement
+read_sdc constraints/inr_top.sdc
 
 # ------------------------------------------------------------------------------
 # Forwarded clocks

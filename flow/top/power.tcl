@@ -1,5 +1,5 @@
 # ==============================================================================
-# power.tcl: top power grid on M8 and M9
+# power.tcl: top power grid on M1 to M9
 # ==============================================================================
 
 set pll_name [[lindex [instances_of pll_core] 0] getName]
@@ -41,28 +41,43 @@ set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set vss_line  [expr {($vdda_edge + $vss_edge) / 2.0 / $dbu - $strap_width / 2}]
 set strap_offset [expr {fmod($vss_line - $strap_pitch / 2 - $core_left + 4 * $strap_pitch, $strap_pitch)}]
 
-# Thin M5 straps gather the rails of the top's own rows: an M2 to M9 stack would cross the
-# other rail's M8 strap and leave the rows beneath it unfed.
+# Thin M5 straps gather the rails of the top's own rows. Each layer joins only the next one up,
+# on straps that run in its own direction: pads of a stacked via across M6 and M7 run across
+# those layers, and on top route 3 their cuts broke the kit's via width and spacing rules
+# (V5.M6.AUX.2, V6.S.1-2-3, V7.M8.AUX.2) at every crossing of M5 and M8. The M6 and M7 straps
+# lie under those of M8 and M9. Cuts between M6 and M7 stand 78 nm apart, since the generated
+# 66 nm pitch leaves them 34 nm apart against 45 nm.
+set m6_width  0.288
+set m7_width  0.544
+set m6_offset [expr {$strap_offset + ($strap_width - $m6_width) / 2}]
+set m7_offset [expr {$strap_offset + ($strap_width - $m7_width) / 2}]
+
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3 \
     -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$strap_pitch / 2 - $m6_width}] \
+    -pitch $strap_pitch -offset $m6_offset -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$strap_pitch / 2 - $m7_width}] \
+    -pitch $strap_pitch -offset $m7_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
     -offset $strap_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
     -offset $strap_offset -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
 # Slices
 # ------------------------------------------------------------------------------
-# Each slice brings VDD and VSS out on M6, joined to the M9 straps that cross it.
+# Each slice brings VDD and VSS out on M6, joined to the core's M7 straps that cross it.
 define_pdn_grid -name slices -macro -cells inr_slice -grid_over_boundary -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M6 M9}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # ------------------------------------------------------------------------------
 # PLL

@@ -1,5 +1,5 @@
 # ==============================================================================
-# route.tcl: top global and detailed routing, fill and netlist
+# route.tcl: top global and detailed routing
 # ==============================================================================
 
 source flow/top/read.tcl
@@ -20,7 +20,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/5_route_congestion.rpt
 write_db $build/5_1_global.odb
 
+# The constraints pick the port budgets' reference pin as they are read, so they are read
+# again on the routed tree's estimate. Read with the tree's placement estimate, the pin sat
+# 90 ps before the one that sign-off picks at the slow corner (top route 3).
 estimate_parasitics -global_routing
+read_sdc constraints/inr_top.sdc
 report_clock_levels
 report_stage "global route"
 
@@ -80,62 +84,3 @@ detailed_route \
 # stage's count.
 puts "route: router violations [route_closing_pass]"
 write_db $build/5_3_detailed.odb
-
-# ------------------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------------------
-# The kit's LEF has no antenna rules, so this finds nothing on ASAP7 as it stands.
-set antennas [check_antennas -report_file $build/5_route_antenna.rpt]
-puts "route: antenna violations $antennas"
-
-# ------------------------------------------------------------------------------
-# Fill
-# ------------------------------------------------------------------------------
-# The top's rows are mostly empty, and the two filler sizes alone took 12.7 million cells
-# (top route 2). Decaps fill first, largest first. A gap takes the threshold of the cells beside
-# it, so each size is given in all three: with RVT decaps alone, 3.5 million LVT and SLVT
-# fillers remained. The kit has no Liberty view of the decaps, so power reports leave their
-# leakage out, and a quarter of their area is LVT or SLVT.
-set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
-                DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-filler_placement $fill_cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement
-
-# The fillers must add no marker.
-detailed_route -check_only -top_routing_layer M7
-
-# ------------------------------------------------------------------------------
-# Save
-# ------------------------------------------------------------------------------
-# The database and DEF are written before extraction, which drops the router's patches.
-write_db  $build/6_final.odb
-write_def $build/6_final.def
-
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} { lappend physical [$master getName] }
-    }
-}
-write_verilog -remove_cells $physical $build/6_final.v
-
-# ------------------------------------------------------------------------------
-# Extraction and reports
-# ------------------------------------------------------------------------------
-# ASAP7 has one set of extraction rules, so a single SPEF serves the slow and the fast corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
-
-report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/6_final_setup.rpt
-report_checks -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -slack_max 0 > $build/6_final_ends.rpt
-report_checks -corner fast -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/6_final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_drv.rpt
-report_clock_levels
-report_clock_latency -include_internal_latency -digits 1
-report_clock_skew -include_internal_latency -digits 1
-report_clock_skew -hold -include_internal_latency -digits 1
-report_stage "route"

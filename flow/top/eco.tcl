@@ -1,0 +1,415 @@
+# ==============================================================================
+# eco.tcl: top closing on the routed database, fill and final views
+# ==============================================================================
+# Starts from the detailed route (5_3_detailed.odb) and works on extracted wires:
+#   1 hold padding: hold buffers on failing setup paths go where hold keeps slack without them;
+#   2 threshold voltages: SLVT cells with setup slack to spare become LVT, in place;
+#   3 timing and limits: repair on extracted wires, routed again after each round;
+#   4 the router's closing pass, fill, and the final database, DEF, netlist and SPEF.
+
+source flow/top/read.tcl
+source flow/top/figures.tcl
+set ::clock_tree_built 1
+read_stage 5_3_detailed
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_wire_rc -clock -layer M5
+unset_dont_use [get_lib_cells */SDFHx*]
+
+set block    [ord::get_db_block]
+set rules    $platform/rcx_patterns.rules
+set slvt_max 32.0
+
+# Timing sees the extracted wires once they have gone through a SPEF file. The port budgets
+# count from the register clock pin nearest the mean arrival, which the constraints pick as
+# they are read, so they are read again on the extracted clock tree.
+proc extract_for_timing {name} {
+    global build rules
+    extract_parasitics -ext_model_file $rules -allow_connection_faults
+    write_spef $build/$name.spef
+    read_spef $build/$name.spef
+    read_sdc constraints/inr_top.sdc
+}
+
+# ------------------------------------------------------------------------------
+# Threshold voltages
+# ------------------------------------------------------------------------------
+# The top's own standard cells by threshold voltage, taps left out, as the SLVT check counts
+# them. The stage runs before fill, so no filler or decap is counted.
+proc vt_counts {} {
+    set counts [dict create L 0 R 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+            error "eco: no threshold voltage in the name [$master getName]"
+        }
+        dict incr counts $vt
+    }
+    return $counts
+}
+
+proc report_vt {stage} {
+    set counts [vt_counts]
+    set total  [tcl::mathop::+ {*}[dict values $counts]]
+    set share  [expr {100.0 * [dict get $counts SL] / $total}]
+    puts [format "%s: cells %d, SLVT %d (%.1f%%), LVT %d, RVT %d" $stage $total \
+              [dict get $counts SL] $share [dict get $counts L] [dict get $counts R]]
+    return $share
+}
+
+# Worst setup slack at an instance's outputs, in ps; an output that no path times counts as
+# far from failing.
+proc output_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+
+# SLVT cells that time no clock, and that no step keeps as they are, become their LVT twins
+# where their outputs keep more than margin_ps of setup slack; the most slack goes first. The
+# twins have the same outline and pins, so the wires stay. Swaps go in batches, and a batch
+# that lowers the worst setup slack or raises the failing ends' total is taken back, which
+# ends the step.
+proc relax_thresholds {margin_ps target_pct} {
+    set db [ord::get_db]
+    set clock_nets [dict create]
+    foreach net [sta::find_all_clk_nets] { dict set clock_nets [get_full_name $net] 1 }
+
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $name] || [$inst isDoNotTouch]} continue
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} { set clocked 1; break }
+        }
+        if {$clocked} continue
+        set twin [$db findMaster [string range $name 0 end-2]L]
+        if {$twin eq "NULL"} continue
+        set slack [output_slack $inst]
+        if {$slack <= $margin_ps} continue
+        lappend candidates [list $slack $inst $twin [$inst getMaster]]
+    }
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+
+    set counts [vt_counts]
+    set total  [tcl::mathop::+ {*}[dict values $counts]]
+    set needed [expr {[dict get $counts SL] - int(floor($target_pct / 100.0 * $total))}]
+    puts "eco: [llength $candidates] SLVT cells keep over $margin_ps ps, $needed to swap for $target_pct%"
+    if {$needed <= 0} return
+
+    set wns [worst_slack -max -corner slow]
+    set tns [total_negative_slack -max -corner slow]
+    set swapped 0
+    set batch   2000
+    for {set at 0} {$at < [llength $candidates] && $swapped < $needed} {incr at $batch} {
+        set chunk [lrange $candidates $at [expr {min($at + $batch, $at + $needed - $swapped) - 1}]]
+        foreach entry $chunk { [lindex $entry 1] swapMaster [lindex $entry 2] }
+        set new_wns [worst_slack -max -corner slow]
+        set new_tns [total_negative_slack -max -corner slow]
+        if {$new_wns < $wns - 0.5 || $new_tns < $tns - 1.0 + 0.005 * $tns} {
+            foreach entry $chunk { [lindex $entry 1] swapMaster [lindex $entry 3] }
+            puts [format "eco: batch at %d taken back (wns %.1f, tns %.1f ps)" $at $new_wns $new_tns]
+            break
+        }
+        incr swapped [llength $chunk]
+        set wns $new_wns
+        set tns $new_tns
+    }
+    puts [format "eco: %d SLVT cells swapped to LVT; setup wns %.1f ps, tns %.1f ps (slow)" $swapped $wns $tns]
+}
+
+# Hold padding that hold no longer needs. Hold repair pads a net for the tightest of its
+# loads, and the tree and later repairs move the clocks under it, so that on the top's
+# interface paths the padding often stays where the end that fails setup keeps hold slack
+# to spare: of the 854 ends that sign-off's func run at SS found failing on top route 3, 824
+# kept more hold slack at FF than half their setup miss. A hold buffer on a failing setup
+# path goes where the worst hold slack behind it, over every load, keeps the buffer's own
+# fast delay and a margin in hand; the buffers are taken one at a time, so that each sees
+# the ones before it gone. A buffer right behind an input port stays, so that the port still
+# meets a buffer. Returns the nets whose wires must be laid again.
+proc release_hold_padding {keep_ps} {
+    set ends [sta::find_timing_paths -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    set seen [dict create]
+    set order {}
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set inst [get_cells -quiet -of_objects $pin]
+            if {$inst eq ""} continue
+            set name [get_full_name $inst]
+            if {![string match hold* $name] || [dict exists $seen $name]} continue
+            dict set seen $name 1
+            lappend order $name
+        }
+    }
+    set block   [ord::get_db_block]
+    set touched {}
+    set removed 0
+    foreach name $order {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$cell eq "" || ![get_property $cell is_buffer]} continue
+        set output [$inst findITerm Y]
+        if {[llength [[[$inst findITerm A] getNet] getBTerms]]} continue
+        set slack  [get_property [get_pins $name/Y] slack_min]
+        if {$slack eq "" || $slack eq "INF" || $slack < $keep_ps} continue
+        set loads [lmap iterm [[$output getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]
+        set ports [lmap bterm [[$output getNet] getBTerms] { $bterm getName }]
+        remove_buffers [list $name]
+
+        # Removal leaves a buffer that drives a kept cell, such as a port buffer. Its loads
+        # then move to its input net by hand, unless it drives a port itself.
+        if {[$block findInst $name] ne "NULL"} {
+            if {[llength $ports]} continue
+            set input [[$inst findITerm A] getNet]
+            set old   [$output getNet]
+            foreach iterm [$old getITerms] {
+                set load [$iterm getInst]
+                if {$load eq $inst} continue
+                set kept [$load isDoNotTouch]
+                $load setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $input
+                $load setDoNotTouch $kept
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $old
+        }
+        incr removed
+        lappend touched {*}$loads
+        foreach port $ports { lappend touched [list {} $port] }
+    }
+    puts "eco: [llength $order] hold buffers on failing setup paths, $removed taken out"
+
+    # The nets are found by their loads once every buffer is gone, since a removal can merge
+    # a net that an earlier one touched.
+    set nets [dict create]
+    foreach load $touched {
+        lassign $load inst_name pin_name
+        if {$inst_name eq ""} {
+            set net [[$block findBTerm $pin_name] getNet]
+        } else {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm $pin_name] getNet]
+        }
+        if {$net ne "NULL"} { dict set nets [$net getName] $net }
+    }
+    return [dict values $nets]
+}
+
+# Where hold padding is shared, a load on a failing setup path moves ahead of the hold
+# buffers that it doesn't need: to the input of the earliest buffer of the chain behind it
+# whose fast delay up to the load stays within the load's own hold slack, less a margin. A
+# buffer left with no load goes. Each move is timed before the next. Returns the loads moved,
+# as instance and pin names.
+proc min_arrival {pin} {
+    set rise [get_property $pin arrival_min_rise]
+    set fall [get_property $pin arrival_min_fall]
+    return [expr {min($rise, $fall)}]
+}
+
+proc is_hold_buffer {inst} {
+    if {$inst eq "NULL" || ![string match hold* [$inst getName]]} { return 0 }
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    expr {$cell ne "" && [get_property $cell is_buffer]}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return NULL
+}
+
+proc move_loads_ahead {margin_ps} {
+    set block [ord::get_db_block]
+    set ends  [sta::find_timing_paths -path_delay max -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    set loads [dict create]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+            set db_inst [sta::sta_to_db_inst [$pin instance]]
+            if {[is_hold_buffer $db_inst]} continue
+            set iterm [$db_inst findITerm [get_property $pin lib_pin_name]]
+            if {[is_hold_buffer [net_driver [$iterm getNet]]]} {
+                dict set loads [list [$db_inst getName] [[$iterm getMTerm] getName]] $pin
+            }
+        }
+    }
+
+    set moved {}
+    dict for {load pin} $loads {
+        lassign $load inst_name pin_name
+        set inst  [$block findInst $inst_name]
+        set iterm [$inst findITerm $pin_name]
+        set hold  [get_property $pin slack_min]
+        if {$hold eq "" || $hold eq "INF"} continue
+        set here  [min_arrival $pin]
+        set tap   NULL
+        set buffer [net_driver [$iterm getNet]]
+        while {[is_hold_buffer $buffer]} {
+            set input [$buffer findITerm A]
+            if {[llength [[$input getNet] getBTerms]]} break
+            if {$here - [min_arrival [get_pins [$buffer getName]/A]] > $hold - $margin_ps} break
+            set tap    [$input getNet]
+            set buffer [net_driver $tap]
+        }
+        if {$tap eq "NULL"} continue
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $tap
+        $inst setDoNotTouch $kept
+        lappend moved $load
+    }
+
+    # Buffers left without a load
+    set dropped 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![is_hold_buffer $inst]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr dropped
+            set again 1
+        }
+    }
+    puts "eco: [llength $moved] loads moved ahead of hold buffers, $dropped buffers left without load taken out"
+    return $moved
+}
+
+# ------------------------------------------------------------------------------
+# Start
+# ------------------------------------------------------------------------------
+extract_for_timing 5_4_start
+report_stage "eco start"
+report_vt "eco start"
+
+# ------------------------------------------------------------------------------
+# 1 Hold padding
+# ------------------------------------------------------------------------------
+# 27 ps keeps the fast delay of the largest hold buffer (about 20 ps) and the stage's margin of
+# 2 ps in hand, with some over for the wire that the buffer leaves.
+# The nets to lay again go by name, since a later step can remove one.
+global_route -start_incremental
+set block   [ord::get_db_block]
+set touched [lmap net [release_hold_padding 27.0] { $net getName }]
+foreach load [move_loads_ahead 5.0] {
+    lassign $load inst_name pin_name
+    lappend touched [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getName]
+}
+detailed_placement
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -top_routing_layer M7 -droute_time_limit 1800
+extract_for_timing 5_4_released
+report_stage "eco released"
+
+# ------------------------------------------------------------------------------
+# 2 Threshold voltages
+# ------------------------------------------------------------------------------
+# The repairs that follow may take some SLVT cells again, so the swap aims 2 points under
+# the limit.
+relax_thresholds 40.0 [expr {$slvt_max - 2.0}]
+report_vt "eco relaxed"
+
+# ------------------------------------------------------------------------------
+# 3 Timing and limits on extracted wires
+# ------------------------------------------------------------------------------
+# Sign-off reads the scan enables' nets slower than the flow's extraction (359 ps against a
+# 320 ps limit at u_link4, partial sign-off on top route 3), so slews keep 15% in hand.
+repair_on_routes $rules 2.0 15
+report_stage "eco repaired"
+set share [report_vt "eco repaired"]
+
+# Cells that the repair took to SLVT go back where slack allows; the wires stay.
+if {$share > $slvt_max - 0.5} {
+    relax_thresholds 25.0 [expr {$slvt_max - 1.0}]
+    report_vt "eco relaxed again"
+}
+
+puts "eco: router violations [route_closing_pass]"
+write_db $build/5_4_eco.odb
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+# The kit's LEF has no antenna rules, so this finds nothing on ASAP7 as it stands.
+set antennas [check_antennas -report_file $build/5_route_antenna.rpt]
+puts "route: antenna violations $antennas"
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# The top's rows are mostly empty, and the two filler sizes alone took 12.7 million cells
+# (top route 2). Decaps fill first, largest first. A gap takes the threshold of the cells beside
+# it, so each size is given in all three: with RVT decaps alone, 3.5 million LVT and SLVT
+# fillers remained. The kit has no Liberty view of the decaps, so power reports leave their
+# leakage out, and a quarter of their area is LVT or SLVT.
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# The fillers must add no marker. The check's report holds the markers of the final layout.
+detailed_route -check_only -top_routing_layer M7 -output_drc $build/6_final_drc.rpt
+
+# ------------------------------------------------------------------------------
+# Save
+# ------------------------------------------------------------------------------
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db  $build/6_final.odb
+write_def $build/6_final.def
+
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+# ------------------------------------------------------------------------------
+# Extraction and reports
+# ------------------------------------------------------------------------------
+# ASAP7 has one set of extraction rules, so a single SPEF serves the slow and the fast corner.
+extract_parasitics -ext_model_file $rules -allow_connection_faults
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+read_sdc constraints/inr_top.sdc
+
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/6_final_setup.rpt
+report_checks -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -slack_max 0 > $build/6_final_ends.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_drv.rpt
+report_clock_levels
+report_clock_latency -include_internal_latency -digits 1
+report_clock_skew -include_internal_latency -digits 1
+report_clock_skew -hold -include_internal_latency -digits 1
+report_stage "route"
+report_vt "route"
