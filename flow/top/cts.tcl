@@ -291,8 +291,12 @@ dict for {port cell} $forwarding {
     }
     if {[$input getNet] ne $best_net} { move_input $input $best_net }
 
-    # Delay buffers, each of the master that brings the port closest
+    # Delay buffers, each of the master that brings the port closest. They stay only if the
+    # port ends closer than on the best net without them.
     if {[worst_offset $best] > 10 && [llength $early]} {
+        set direct      $best
+        set direct_net  $best_net
+        set first_delay [llength $delay_buffers]
         move_input $input [lindex [lsort -real -index 0 $early] 0 1]
         lassign [$cell getLocation] x y
         set delays 0
@@ -324,6 +328,18 @@ dict for {port cell} $forwarding {
         }
         set best     [phase_offset $port $mean]
         set best_net [$input getNet]
+        if {[worst_offset $best] >= [worst_offset $direct]} {
+            foreach buffer [lrange $delay_buffers $first_delay end] {
+                set net [[$buffer findITerm Y] getNet]
+                $buffer setDoNotTouch 0
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+            }
+            set delay_buffers [lrange $delay_buffers 0 [expr {$first_delay - 1}]]
+            move_input $input $direct_net
+            set best     [phase_offset $port $mean]
+            set best_net $direct_net
+        }
     }
     puts [format "cts: forwarded %-13s on %-32s %s  (on the leaf %s)" $port [$best_net getName] [describe $best] [describe $offset]]
 }
