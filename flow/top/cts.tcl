@@ -329,12 +329,13 @@ dict for {port cell} $forwarding {
         set best     [phase_offset $port $mean]
         set best_net [$input getNet]
         if {[worst_offset $best] >= [worst_offset $direct]} {
-            foreach buffer [lrange $delay_buffers $first_delay end] {
-                set net [[$buffer findITerm Y] getNet]
-                $buffer setDoNotTouch 0
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $net
-            }
+            set added [lrange $delay_buffers $first_delay end]
+            set nets  [lmap buffer $added { [$buffer findITerm Y] getNet }]
+            $cell setDoNotTouch 0
+            foreach buffer $added { $buffer setDoNotTouch 0 }
+            foreach buffer $added { odb::dbInst_destroy $buffer }
+            foreach net $nets { odb::dbNet_destroy $net }
+            $cell setDoNotTouch 1
             set delay_buffers [lrange $delay_buffers 0 [expr {$first_delay - 1}]]
             move_input $input $direct_net
             set best     [phase_offset $port $mean]
