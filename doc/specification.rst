@@ -1463,7 +1463,9 @@ listed below.
    * - ``tags``
      - top
      - Tags reused while in flight, late initial credits, slow write
-       responses and completion ready 20% of the cycles.
+       responses and completion ready 20% of the cycles, then a descriptor
+       without work behind one held at the slice ports, which must complete
+       while a long descriptor is still issuing.
 
 The slice bench checks, in the phases that arm it, that free entries are
 handed out lowest first. The top bench checks that each new request on an

@@ -1051,6 +1051,7 @@ module inr_top_tb;
 
   task automatic test_tags();
     int id;
+    int long_id;
     credit_delay   = 200;
     credit_depth   = 2;
     credit_return  = 30;
@@ -1079,6 +1080,31 @@ module inr_top_tb;
         queue_desc(id);
       end
     end
+    wait_quiet();
+
+    // Zero length behind a descriptor held at the slice ports. The long
+    // descriptor keeps every walker busy, four short ones fill the slices'
+    // queues and the fifth waits in the ports for their credits. The one
+    // without work needs no credit, so it must complete while the long
+    // descriptor is still issuing.
+    allow_busy     = 0;
+    done_percent   = 100;
+    ready_percent  = 100;
+    round_trip_min = 600;
+    round_trip_max = 600;
+    long_id = make_desc(SRC_FP32, DST_BF16, 8 * 100, PATTERN_MIXED);
+    queue_desc(long_id);
+    for (int n = 0; n < 5; n++) begin
+      id = make_desc(SRC_FP32, DST_BF16, 8, PATTERN_MIXED);
+      queue_desc(id);
+    end
+    id = make_desc(SRC_BF16, DST_E4M3, 0, PATTERN_MIXED);
+    queue_desc(id);
+    while (!descs[id].completed)
+      @(posedge clk);
+    if (all_requested(long_id))
+      fail($sformatf("descriptor %0d without work completed only after every chunk of descriptor %0d was requested",
+                     id, long_id));
     wait_quiet();
   endtask
 
