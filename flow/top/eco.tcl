@@ -344,6 +344,19 @@ repair_on_routes $rules 2.0 15
 report_stage "eco repaired"
 set share [report_vt "eco repaired"]
 
+# Hold and limits once more in a plain round. The repair above takes a round back when the
+# route gains a few markers, and on top route 4 it took all three back, with hold at -7.5 ps
+# and 297 pins at or over their limits.
+extract_for_timing 5_4_repaired
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -hold -hold_margin 2.0
+detailed_placement
+global_route -end_incremental
+detailed_route -top_routing_layer M7 -droute_time_limit 1800
+extract_for_timing 5_4_held
+report_stage "eco held"
+
 # Cells that the repair took to SLVT go back where slack allows; the wires stay.
 if {$share > $slvt_max - 0.5} {
     relax_thresholds 25.0 [expr {$slvt_max - 1.0}]
