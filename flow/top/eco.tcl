@@ -346,12 +346,13 @@ set share [report_vt "eco repaired"]
 
 # Hold and limits once more in a plain round. The repair above takes a round back when the
 # route gains a few markers, and on top route 4 it took all three back, with hold at -7.5 ps
-# and 297 pins at or over their limits. Only ends that miss hold are padded: with a margin of
-# 2 ps the round put 23,086 hold buffers on ends that met hold narrowly.
+# and 297 pins at or over their limits. Only ends that miss hold are padded, so the margin
+# lies just under 0 ps: at 2 ps the round put 23,086 hold buffers on ends that met hold
+# narrowly, and at 0 ps 21,054, to mend 21 that missed.
 extract_for_timing 5_4_repaired
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -hold -hold_margin 0.0
+repair_timing -hold -hold_margin -0.5
 detailed_placement
 global_route -end_incremental
 detailed_route -top_routing_layer M7 -droute_time_limit 1800
