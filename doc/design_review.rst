@@ -198,7 +198,7 @@ The cases of the second review are listed below. Each held for the plan.
        on top route 2) and the forwarded clock phase check
        (``make check-fwd-top``). On top route 2 every forwarded clock was
        late by up to 71.4 ps; on top route 3 all 13 lie within 12.4 ps at
-       both corners.
+       both corners, and on top route 4 within 9.5 ps.
    * - SR-4
      - high
      - An entry times out and is reused twice, returning to its first

@@ -66,3 +66,9 @@ top_route_3,inr_top,global_route,-157.0,-133921,-1.1,0,,,207115,061fbcd,after re
 top_route_3,inr_top,route,-116.4,-90029,-4.9,,573,,207115,061fbcd,extracted; 455 markers after the closing pass; none at the notch; 1.3 M fill cells
 top_route_3,inr_top,signoff,,,,,,,,061fbcd,--only layout and timing checks on top route 3: lock design size structure equiv placement PASS; crossings FAIL (ring register to scan_out[0]); the rest not ended at landing
 top_route_3,inr_top,early,,,,,,,,65e7a61,early run on top route 3's placement: sdc 22 constrained 19 exceptions 3 PASS; crossings 9 of 9 PASS on the routed layout
+top_signoff_1,inr_top,signoff,,,,,,,,069bdb5,whole run on top route 3: 13 checks passed (lock design size bench structure equiv coverage rtl gatesim crossings placement mutants grid); driver ended by the kernel at 47.4 GB in drc after 139 of 2018 windows; no verdict
+top_route_4,inr_top,place,-34.6,-10192,3.3,,,,,f4a0f82,grid joined layer by layer on M6 and M7 straps; constraints read again on the estimated tree
+top_route_4,inr_top,cts,-106.2,-79333,-43.9,,,,139711,f4a0f82,fwd_clk_lnk3 +14.0 ps without delay buffers
+top_route_4,inr_top,global_route,-110.3,-116561,0.0,,,,205651,f4a0f82,after repair; 6 gcell edges over the tracks before it; 1106 over the adjusted capacity after it
+top_route_4,inr_top,route,-93.7,-146232,-7.5,,319,,205651,f4a0f82,extracted with the constraints read again; markers after the closing pass
+top_route_4,inr_top,closing,-80.3,-70371,-7.5,,316,,198378,f4a0f82,7263 hold buffers out; 16547 SLVT to LVT (top 37.0% to 30.0%); the repair's three rounds taken back; insertion 532 ps skew 61 ps; fwd within 9.5 ps; flat func -74.1 shift hold -56.5

@@ -116,7 +116,7 @@ given, which come from reading the RTL and were not proved:
 The DRC check cuts the top's GDS into 2,018 windows and runs the kit's deck
 on each. The first 139 took 36.6 minutes at six at a time, about 95 s a
 window on one core, so the check alone would have needed about nine hours
-at that rate, and over four on all 15 cores. The 139 windows
+at that rate, and about three and a half on all 15 cores. The 139 windows
 that were judged held tens of thousands of markers; in the first 40 the
 largest groups were these:
 
