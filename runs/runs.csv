@@ -72,3 +72,4 @@ top_route_4,inr_top,cts,-106.2,-79333,-43.9,,,,139711,f4a0f82,fwd_clk_lnk3 +14.0
 top_route_4,inr_top,global_route,-110.3,-116561,0.0,,,,205651,f4a0f82,after repair; 6 gcell edges over the tracks before it; 1106 over the adjusted capacity after it
 top_route_4,inr_top,route,-93.7,-146232,-7.5,,319,,205651,f4a0f82,extracted with the constraints read again; markers after the closing pass
 top_route_4,inr_top,closing,-80.3,-70371,-7.5,,316,,198378,f4a0f82,7263 hold buffers out; 16547 SLVT to LVT (top 37.0% to 30.0%); the repair's three rounds taken back; insertion 532 ps skew 61 ps; fwd within 9.5 ps; flat func -74.1 shift hold -56.5
+closing_trial_7,inr_top,closing,-80.5,-70832,1.6,,317,,198405,58c8894,closing stage with the plain hold round at -0.5 ps on top route 4's detailed route; 19 hold buffers; no sign-off run

@@ -99,8 +99,34 @@ pins at their limits (297 to 46). Hold therefore stayed at -7.5 ps. Commit
 not part of this layout. Tried on this layout's detailed route, it met hold
 (+1.0 ps, 320 markers, setup -81.2 ps) with 21,054 hold buffers at a margin
 of 0 ps, because the repair pads ends that meet hold narrowly; at -0.5 ps
-(commit 58c8894) it put 19 buffers on 17 ends, and the kernel ended that
-trial, together with top sign-off 2, before its route.
+(commit 58c8894) it put 19 buffers on 17 ends. The kernel ended that trial
+together with top sign-off 2, and a second trial (closing trial 7) ran the
+stage of commit 58c8894 to its end on the same detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Closing stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Markers
+     - Cells
+   * - Top route 4 (commit f4a0f82)
+     - -80.3
+     - -70,371
+     - -7.5
+     - 316
+     - 198,378
+   * - Closing trial 7 (commit 58c8894)
+     - -80.5
+     - -70,832
+     - +1.6
+     - 317
+     - 198,405
+
+Closing trial 7 was given no sign-off run and none of the project's checks
+but the flow-slack check.
 
 A second run of synthesis and placement in the same folder
 repeated placement's worst slack and failing end count exactly
