@@ -150,10 +150,35 @@ module inr_top_merge #(
     end
   end
 
-  // -------- AXI outputs --------
-  transfer_t front;
+  // -------- Slot select --------
+  // front_q alone would steer all 632 output bits: its select then took five
+  // or six buffer stages (about 165 ps at the slow corner) before the output
+  // muxes, which set the AXI write outputs' slack. SEL_COPIES registers follow
+  // front_q exactly, each steering SEL_BITS bits.
+  localparam int XFER_BITS  = $bits(transfer_t);
+  localparam int SEL_BITS   = 32;
+  localparam int SEL_COPIES = (XFER_BITS + SEL_BITS - 1) / SEL_BITS;
 
-  assign front   = slot_q[front_q];
+  logic [SEL_COPIES-1:0] front_sel_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_sel_q <= '0;
+    end else begin
+      front_sel_q <= front_sel_q ^ {SEL_COPIES{complete}};
+    end
+  end
+
+  // -------- AXI outputs --------
+  transfer_t              front;
+  logic [XFER_BITS-1:0]   front_bits;
+  logic [1:0][XFER_BITS-1:0] slot_bits;
+
+  assign slot_bits = slot_q;
+  for (genvar b = 0; b < XFER_BITS; b++) begin : g_front
+    assign front_bits[b] = front_sel_q[b / SEL_BITS] ? slot_bits[1][b] : slot_bits[0][b];
+  end
+  assign front   = transfer_t'(front_bits);
   assign awvalid = full_q[front_q] & !aw_done_q;
   assign awid    = front.tag;
   assign awaddr  = front.addr;
