@@ -8,6 +8,7 @@ TOP_RTL     ?= rtl/slice/inr_slice_pkg.sv rtl/slice/inr_slice.sv \
                $(filter-out %_pkg.sv rtl/common/inr_ram_%,$(sort $(wildcard rtl/common/*.sv))) \
                $(sort $(wildcard rtl/top/*.sv)) views/pll_core.sv
 TOP_SDC     := constraints/inr_top.sdc
+TOP_SYNTH_SDC := constraints/inr_top_synth.sdc
 TOP_VIEWS   := views/pll_core.lef views/pll_core_ss.lib views/pll_core_ff.lib
 
 # The reset synchronizers are the top's only flops with an asynchronous clear.
@@ -57,9 +58,9 @@ $(call stamp,$(TOP_OUT)/6_final.def): $(TOP_OUT)/6_final.def
 # The slices and the PLL stay black boxes.
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl)
+$(TOP_NETLIST): $(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) tools/synth.tcl)
 	mkdir -p $(TOP_OUT)/synth
-	SYNTH_LEVEL=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_LEVEL=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SYNTH_SDC) \
 	SYNTH_OUT=$(TOP_OUT)/synth SYNTH_BLACKBOXES="inr_slice pll_core" \
 	SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_RESET="core_rst_n ring_rst_n" \
 	$(SYNTH_RUN) > $(TOP_OUT)/synth/synth.log 2>&1 || (tail -20 $(TOP_OUT)/synth/synth.log; exit 1)
