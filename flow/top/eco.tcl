@@ -344,20 +344,26 @@ repair_on_routes $rules 2.0 15
 report_stage "eco repaired"
 set share [report_vt "eco repaired"]
 
-# Hold and limits once more in a plain round. The repair above takes a round back when the
-# route gains a few markers, and on top route 4 it took all three back, with hold at -7.5 ps
-# and 297 pins at or over their limits. Only ends that miss hold are padded, so the margin
-# lies just under 0 ps: at 2 ps the round put 23,086 hold buffers on ends that met hold
-# narrowly, and at 0 ps 21,054, to mend 21 that missed.
-extract_for_timing 5_4_repaired
-global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -hold -hold_margin -0.5
-detailed_placement
-global_route -end_incremental
-detailed_route -top_routing_layer M7 -droute_time_limit 1800
-extract_for_timing 5_4_held
-report_stage "eco held"
+# Hold once more in a plain round, where the repair above left a miss. On top route 4 that
+# repair took all three of its rounds back, with hold at -7.5 ps. Only ends that miss hold are
+# padded, so the margin lies just under 0 ps: at 2 ps the round put 23,086 hold buffers on ends
+# that met hold narrowly, and at 0 ps 21,054, to mend 21 that missed. Limits are not repaired
+# again here: limit repair buffers long wires without timing them, and after the detailed
+# route it put wire buffers in series on the write-back nets from slice 2, which took setup
+# from -36.0 to -160.0 ps (top trial 10), and to -153.2 ps with a setup repair between the
+# two repairs (top trial 11).
+if {[worst_slack -min -corner fast] < 0} {
+    extract_for_timing 5_4_repaired
+    global_route -start_incremental
+    repair_timing -hold -hold_margin -0.5
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -top_routing_layer M7 -droute_time_limit 1800
+    extract_for_timing 5_4_held
+    report_stage "eco held"
+} else {
+    puts "eco: hold met after the repair on extracted wires, no plain round"
+}
 
 # Cells that the repair took to SLVT go back where slack allows; the wires stay.
 if {$share > $slvt_max - 0.5} {
