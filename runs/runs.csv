@@ -73,3 +73,13 @@ top_route_4,inr_top,global_route,-110.3,-116561,0.0,,,,205651,f4a0f82,after repa
 top_route_4,inr_top,route,-93.7,-146232,-7.5,,319,,205651,f4a0f82,extracted with the constraints read again; markers after the closing pass
 top_route_4,inr_top,closing,-80.3,-70371,-7.5,,316,,198378,f4a0f82,7263 hold buffers out; 16547 SLVT to LVT (top 37.0% to 30.0%); the repair's three rounds taken back; insertion 532 ps skew 61 ps; fwd within 9.5 ps; flat func -74.1 shift hold -56.5
 closing_trial_7,inr_top,closing,-80.5,-70832,1.6,,317,,198405,58c8894,closing stage with the plain hold round at -0.5 ps on top route 4's detailed route; 19 hold buffers; no sign-off run
+top_route_5,inr_top,closing,-80.5,-70832,1.6,,317,,198405,b916bee,committed flow rebuilt on a new build folder; repeated closing trial 7 figure for figure
+top_trial_10,inr_top,place,-1.4,,2.7,,,,,06a23c0,replicated slot select and tightened synthesis budgets; 4 threads
+top_trial_10,inr_top,closing,-160.0,,,,297,,184703,06a23c0,repair on extracted wires reached -36.0 and +2.6; the plain round's limit repair took setup to -156.7
+top_trial_11,inr_top,closing,-153.2,,,,325,,,06a23c0,setup repair between the plain round's limit and hold repairs; stopped
+top_route_6,inr_top,place,-1.4,,2.7,,,,,c095991,one end; same figures at 4 and 8 threads
+top_route_6,inr_top,cts,-98.8,-6127,-56.9,,,,137265,c095991,after repair
+top_route_6,inr_top,global_route,-84.6,-20598,-7.0,,,,184426,c095991,after repair
+top_route_6,inr_top,route,-88.6,-4886,-1.3,,627,,184426,c095991,extracted at the closing stage's start
+top_route_6,inr_top,closing,-35.3,-5528,2.6,,357,,184672,c095991,no plain round (hold met); 27601 SLVT to LVT (45.0% to 30.0%); flat func -44.5 shift hold -51.8; insertion 612 ps skew 94 ps
+top_signoff_3,inr_top,signoff,-41.7,,-39.7,,,,,c095991,--only slack electrical -j 1 on top route 6: verdict at 8.1 GB; func hold FF -17.3; 20 pins over slew at SS
