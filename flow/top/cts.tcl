@@ -92,6 +92,63 @@ $mux setPlacementStatus FIRM
 puts [format "cts: bypass mux %s at %.1f, %.1f" [$mux getName] [expr {[lindex [$mux getLocation] 0] / double($dbu)}] \
           [expr {[$box yMin] / double($dbu)}]]
 
+# ------------------------------------------------------------------------------
+# Scan clock repeaters
+# ------------------------------------------------------------------------------
+# In shift, scan_clk comes to the bypass mux from its pin on the west edge, about 450 um
+# away, and the port buffer alone drove that wire. After the tree the mux's arc from it took
+# 504 ps early and 772 ps late at the fast corner, where clk_out's took 27 and 34. The port
+# budgets count from one register's clock pin, with no credit for the path that it shares
+# with the register that captures, so that spread comes on top of every held input's hold
+# check in shift (-39.7 ps at SS, sign-off's run on top route 6). A chain of strong buffers,
+# placed on the straight line from the port buffer to the mux, carries the clock there with
+# sharp edges. Its nets are clock nets, so that they route on the clock layers. On the
+# final layout, shift hold as the flow times it went from -56.3 and -34.9 ps (slow, fast; top
+# route 6) to -21.1 and -22.4 ps (top route 7).
+proc scan_clock_repeaters {mux step_um cell} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set port_net [[$block findBTerm scan_clk] getNet]
+    set port_buffer NULL
+    foreach iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] } }
+    if {$port_buffer eq "NULL"} { error "cts: scan_clk meets no port buffer" }
+    set scan_net [[$port_buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$scan_net getITerms] {
+        if {[$iterm getInst] eq $mux} { lappend loads [get_pins [$mux getName]/[[$iterm getMTerm] getName]] }
+    }
+    if {![llength $loads]} { error "cts: scan_clk does not reach the bypass mux [$mux getName]" }
+
+    lassign [[$port_buffer findITerm Y] getAvgXY] found x0 y0
+    lassign [[lindex [$mux getITerms] 0] getAvgXY] found x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set count  [expr {max(1, int(ceil($length / $step_um)) - 1)}]
+    set blocks [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; $inst getBBox }]
+
+    set chain {}
+    for {set k $count} {$k >= 1} {incr k -1} {
+        set x [expr {($x0 + ($x1 - $x0) * $k / ($count + 1.0)) / $dbu}]
+        set y [expr {($y0 + ($y1 - $y0) * $k / ($count + 1.0)) / $dbu}]
+        foreach box $blocks {
+            if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+                error [format "cts: scan clock repeater at %.1f, %.1f falls on a block" $x $y]
+            }
+        }
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+                        -buffer_name scan_clk_rep -net_name scan_clk_rep]
+        set inst [$block findInst [get_full_name $buffer]]
+        [[$inst findITerm Y] getNet] setSigType CLOCK
+        set loads [list [get_pins [get_full_name $buffer]/A]]
+        lappend chain [get_full_name $buffer]
+    }
+    $scan_net setSigType CLOCK
+    foreach name $chain { set_dont_touch [get_cells $name] }
+    puts [format "cts: %d scan clock repeaters over %.0f um: %s" $count $length [join $chain { }]]
+}
+
+# Every 100 um, about 25 ps a stage at the fast corner after the tree.
+scan_clock_repeaters $mux 100.0 BUFx12f_ASAP7_75t_SL
+
 detailed_placement
 
 # ------------------------------------------------------------------------------

@@ -9,6 +9,7 @@
 
 source flow/top/read.tcl
 source flow/top/figures.tcl
+source flow/top/modes.tcl
 set ::clock_tree_built 1
 read_stage 5_3_detailed
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -422,11 +423,20 @@ write_verilog -remove_cells $physical $build/6_final.v
 extract_parasitics -ext_model_file $rules -allow_connection_faults
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
-read_sdc constraints/inr_top.sdc
+
+# The final figures give scan shift's hold too, timed as sign-off times it. Repair in both
+# modes was tried here and not kept: with shift's hold repaired on the routed database as
+# well, setup ended at -54.1 ps against -40.9 ps, and shift hold at -21.0 ps against -22.4 ps
+# (top trial 13).
+define_modes
+read_spef $build/6_final.spef
+read_constraints
 
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/6_final_setup.rpt
 report_checks -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end -slack_max 0 > $build/6_final_ends.rpt
 report_checks -corner fast -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/6_final_hold.rpt
+report_checks -corner shift_slow -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/6_final_shift_hold_slow.rpt
+report_checks -corner shift_fast -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/6_final_shift_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_drv.rpt
 report_clock_levels
 report_clock_latency -include_internal_latency -digits 1

@@ -46,5 +46,10 @@ proc report_stage {stage} {
     puts "$stage: cells $cells"
     puts "$stage: setup wns [format %.1f [worst_slack -max -corner slow]] ps, tns [format %.1f [total_negative_slack -max -corner slow]] ps (slow)"
     puts "$stage: hold wns [format %.1f [worst_slack -min -corner fast]] ps, tns [format %.1f [total_negative_slack -min -corner fast]] ps (fast)"
+    if {[info exists ::both_modes]} {
+        foreach scene {shift_slow shift_fast} {
+            puts "$stage: shift hold wns [format %.1f [worst_slack -min -corner $scene]] ps, tns [format %.1f [total_negative_slack -min -corner $scene]] ps ($scene)"
+        }
+    }
     report_design_area
 }
