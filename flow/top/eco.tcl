@@ -297,6 +297,61 @@ proc move_loads_ahead {margin_ps} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan enable limits
+# ------------------------------------------------------------------------------
+# Both modes hold scan_en constant, so no repair sees the slews of its buffer tree, while
+# sign-off judges every pin's slew: on top route 7 it found 253 pins over the 320 ps limit at
+# SS, the scan enables of the merges' registers behind a BUFx2 with 37 loads (359 ps). With the
+# case analysis lifted from scan_en, the buffers and nets of its tree alone are repaired for
+# their limits: every other cell and net is kept as it is for the call.
+proc scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set nets  [list [[$block findBTerm scan_en] getNet]]
+    set cells {}
+    for {set at 0} {$at < [llength $nets]} {incr at} {
+        foreach iterm [[lindex $nets $at] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set lib  [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$lib eq "" || ![get_property $lib is_buffer]} continue
+            lappend cells $inst
+            lappend nets  [[$inst findITerm Y] getNet]
+        }
+    }
+    list $cells $nets
+}
+
+proc slew_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    regexp -all {VIOLATED} $text
+}
+
+proc repair_scan_enable {margin} {
+    set block [ord::get_db_block]
+    lassign [scan_enable_tree] cells nets
+    set free [dict create]
+    foreach object [concat $cells $nets] { dict set free $object 1 }
+    set kept {}
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        if {[dict exists $free $object] || [$object isDoNotTouch]} continue
+        $object setDoNotTouch 1
+        lappend kept $object
+    }
+    unset_case_analysis [get_ports scan_en]
+    set before [slew_violators]
+    global_route -start_incremental
+    repair_design -slew_margin $margin -cap_margin 10
+    detailed_placement
+    global_route -end_incremental
+    foreach object $kept { $object setDoNotTouch 0 }
+    detailed_route -top_routing_layer M7 -droute_time_limit 1800
+    extract_for_timing 5_4_enabled
+    unset_case_analysis [get_ports scan_en]
+    puts "eco: scan enable tree of [llength $cells] buffers; pins over a slew limit with scan_en free: $before before, [slew_violators] after"
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
 # Start
 # ------------------------------------------------------------------------------
 extract_for_timing 5_4_start
@@ -371,6 +426,9 @@ if {$share > $slvt_max - 0.5} {
     relax_thresholds 25.0 [expr {$slvt_max - 1.0}]
     report_vt "eco relaxed again"
 }
+
+repair_scan_enable 15
+report_stage "eco scan enable"
 
 puts "eco: router violations [route_closing_pass]"
 write_db $build/5_4_eco.odb
