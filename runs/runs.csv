@@ -83,3 +83,14 @@ top_route_6,inr_top,global_route,-84.6,-20598,-7.0,,,,184426,c095991,after repai
 top_route_6,inr_top,route,-88.6,-4886,-1.3,,627,,184426,c095991,extracted at the closing stage's start
 top_route_6,inr_top,closing,-35.3,-5528,2.6,,357,,184672,c095991,no plain round (hold met); 27601 SLVT to LVT (45.0% to 30.0%); flat func -44.5 shift hold -51.8; insertion 612 ps skew 94 ps
 top_signoff_3,inr_top,signoff,-41.7,,-39.7,,,,,c095991,--only slack electrical -j 1 on top route 6: verdict at 8.1 GB; func hold FF -17.3; 20 pins over slew at SS
+top_trial_13,inr_top,cts,-150.6,-62360,-34.4,,,,158881,8a8d78a,scan clock repeaters and hold repair in both modes from the tree on; stopped at global route (-347.7 ps)
+top_trial_14,inr_top,closing,-40.9,-5339,2.3,,367,,201514,8a8d78a,scan clock repeaters alone; shift hold -21.1 slow -22.4 fast (flow's timing)
+top_trial_15,inr_top,closing,-54.1,-14805,3.7,,437,,201660,8a8d78a,trial 14's route with both modes repaired at the closing stage; shift hold -8.0 slow -21.0 fast
+top_route_7,inr_top,cts,-103.7,-16460,-74.9,,,,135575,8e7d08c,after repair
+top_route_7,inr_top,global_route,-82.4,-37204,0.8,,,,201411,8e7d08c,after repair
+top_route_7,inr_top,route,-51.7,-6775,-4.5,,702,,201411,8e7d08c,extracted at the closing stage's start
+top_route_7,inr_top,closing,-40.9,-5339,2.3,,367,,201514,8e7d08c,no plain round (hold met); 17644 SLVT to LVT (38.7% to 30.0%); shift hold -21.1 slow -22.4 fast; flat func -60.0 shift hold -11.2; insertion 617 ps skew 111 ps
+top_route_8,inr_top,closing,-40.9,-5351,2.3,,428,,201565,7ebe847,top route 7's detailed route with the scan enable tree repaired alone (320 slew pins with scan_en free to 0); shift hold -21.1 slow -22.4 fast; flat func -59.5 shift hold -11.2
+top_signoff_4,inr_top,signoff,,,,,,,,8a8d78a,checks alone -j 1 on top route 6 rebuilt: power pass; ir VDD 5.7% VSS 15.2% (limit 2%); clocks/sdc/constrained/exceptions and lvs ended by the kernel (49 and 47 GB); function checks pass
+top_signoff_5,inr_top,signoff,-48.5,,-15.7,,,,,8e7d08c,--only slack electrical -j 1 on top route 7: func hold met; shift hold -15.7 FF; 253 slew pins (scan enables)
+top_signoff_6,inr_top,signoff,-48.5,,-16.7,,,,,7ebe847,--only slack electrical -j 1 on top route 8: func hold met; shift hold -16.7 FF (566 ends); every electrical limit met
