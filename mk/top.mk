@@ -150,6 +150,26 @@ $(TOP_BUMPS): $(call stamp,$(TOP_FLOORPLAN) flow/top/bumps.tcl)
 	grep '^bumps:' $(TOP_OUT)/bumps.log
 
 # ------------------------------------------------------------------------------
+# Drop probe
+# ------------------------------------------------------------------------------
+# A quick look at static drop while the grid changes (scripts/ir_probe.tcl), on IR_DB with the
+# grid drawn again from IR_GRID when one is given, and the bumps of the sign-off power table.
+# Sign-off's ir check gives the figures that count.
+IR_DB    ?= $(TOP_ROUTED)
+IR_GRID  ?=
+IR_BUMPS ?= signoff/inr_top.toml
+IR_OUT   ?= $(TOP_OUT)/ir_probe
+
+.PHONY: ir-probe-top
+ir-probe-top:
+	mkdir -p $(IR_OUT)
+	python3 scripts/ir_probe_sources.py $(IR_BUMPS) $(IR_OUT)
+	$(TOP_FLOW_ENV) IR_DB=$(IR_DB) IR_GRID=$(IR_GRID) IR_SOURCES=$(IR_OUT) IR_OUT=$(IR_OUT) \
+	    $(PNR_RUN) scripts/ir_probe.tcl > $(IR_OUT)/probe.log 2>&1 || (tail -20 $(IR_OUT)/probe.log; exit 1)
+	grep -q '^ir_probe: done' $(IR_OUT)/probe.log
+	python3 scripts/ir_probe_summary.py $(IR_OUT)
+
+# ------------------------------------------------------------------------------
 # Checks and picture
 # ------------------------------------------------------------------------------
 early-top: $(TOP_PLACED)

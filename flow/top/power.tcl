@@ -89,6 +89,42 @@ foreach band_offset [list $band_inset [expr {$band_top - $band_inset - $strap_wi
     add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $strap_pitch -number_of_straps 1 \
         -offset $band_offset -nets VDD
 }
+
+# The west leg's port bands: the port registers of its lower slices lie in the 92 um between
+# the notch and those slices, and those of its upper slices north of them. With M6 every 20 um
+# there, the router's drop analysis on top route 10's database read 17.1 mV on VDD at the
+# lower slices' foot and 15.5 mV at the leg's northeast corner, and 7.4 mV and 9.8 mV with M6
+# every 6.7 um over 60 um under the lower slices and 100 um over the upper ones (top trial 22).
+# An M8 VDD strap along these bands changed nothing there and is not drawn.
+set west_low  1e9
+set west_high 0
+foreach inst [instances_of inr_slice] {
+    set box [$inst getBBox]
+    if {[$box yMin] / double($dbu) > $notch_y} {
+        set west_low  [expr {min($west_low,  [$box yMin] / double($dbu) - $core_bottom)}]
+        set west_high [expr {max($west_high, [$box yMax] / double($dbu) - $core_bottom)}]
+    }
+}
+set foot_band  [expr {$m6_offset + 20.0 * floor(($west_low - 60.0 - $m6_offset) / 20.0)}]
+set north_band [expr {$m6_offset + 20.0 * floor(($west_high - $m6_offset) / 20.0)}]
+foreach {band_offset band_sets} [list $foot_band [expr {int(ceil(($west_low - $foot_band) / $band_pitch))}] \
+                                     $north_band [expr {int(ceil(100.0 / $band_pitch))}]] {
+    add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$band_pitch / 2 - $m6_width}] \
+        -pitch $band_pitch -offset $band_offset -number_of_straps $band_sets -nets {VDD VSS}
+}
+
+# The PLL's 4 mW returns through its one VSS pin on M9, which met the grid only on the one M8
+# VSS strap that crosses it, 40 um from the nearest VSS bumps on either side: the same analysis,
+# with the PLL's 4 mW placed on it, read 32.3 mV there (27.3 mV in top sign-off 8). Five more
+# VSS straps on M8 in each of the two 20 um gaps that cross the PLL carry that current to the
+# bumps on the neighbouring M9 straps: 4.5 mV (top trial 22). They lie off the bump lattice, so
+# they get no bump.
+set pll_bottom [expr {[[$pll_inst getBBox] yMin] / double($dbu) - $core_bottom}]
+set pll_gap    [expr {$m8_offset + 20.0 * floor(($pll_bottom - $m8_offset) / 20.0) + $strap_width + 1.2}]
+foreach gap_offset [list $pll_gap [expr {$pll_gap + 20.0}]] {
+    add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 1.6 -pitch 3.2 \
+        -offset $gap_offset -number_of_straps 5 -nets VSS
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
