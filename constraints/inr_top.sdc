@@ -226,11 +226,16 @@ if {$mode eq "shift"} {
     set_output_delay {*}$ring -min    0 $ring_scan_outputs
 
     # -------- Functional ports --------
-    # The tester holds these steady during shift, and they share the scan ports' budget.
+    # The tester holds these steady during shift, and they share the scan ports' budget. A held
+    # input changes only at the tester's input strobe, 1 ns or more after scan_clk rises; the
+    # scan shift check changes every held input at each falling edge, 2.5 ns after it, and the
+    # chains still shift true. With the scan ports' 0 ns, the flow read -22.8 ps of shift hold
+    # on the held inputs' paths to scan flip-flops' D pins at the fast corner (top route 10),
+    # on paths that leave no setup slack in the functional mode for a delay buffer.
     set held_inputs  [concat $link_inputs $desc_inputs $axi_inputs]
     set held_outputs [concat $link_outputs $desc_outputs $axi_outputs]
     set_input_delay  {*}$scan -max 2000 $held_inputs
-    set_input_delay  {*}$scan -min    0 $held_inputs
+    set_input_delay  {*}$scan -min 1000 $held_inputs
     set_output_delay {*}$scan -max 2000 $held_outputs
     set_output_delay {*}$scan -min    0 $held_outputs
 
