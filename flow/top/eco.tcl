@@ -4,7 +4,9 @@
 # Starts from the detailed route (5_3_detailed.odb) and works on extracted wires:
 #   1 hold padding: hold buffers on failing setup paths go where hold keeps slack without them;
 #   2 threshold voltages: SLVT cells with setup slack to spare become LVT, in place;
-#   3 timing and limits: repair on extracted wires, routed again after each round;
+#     then the clock stages of the latest registers are upsized (insertion, port skew);
+#   3 timing and limits: repair on extracted wires, routed again after each round; nets that
+#     cross a slice with a slow far end get a wide M7 wire;
 #   4 shift hold: delay buffers at the flip-flop inputs that miss hold in scan shift alone;
 #   5 the router's closing pass, fill, and the final database, DEF, netlist and SPEF.
 
@@ -411,6 +413,155 @@ proc pad_shift_hold {margin_ps step_ps setup_ps buffer} {
     return $touched
 }
 
+# Nets with a load whose slew at the slow corner lies over limit_ps, read on extracted wires.
+# Only nets with wire_ff of wire or more are looked at.
+proc slow_wire_nets {limit_ps wire_ff} {
+    set found {}
+    foreach net [get_nets *] {
+        set wire [get_property $net wire_capacitance]
+        if {$wire eq "" || $wire < $wire_ff} continue
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set slews [lmap edge {rise fall} { get_property $load slew_max_$edge }]
+            if {[lsearch -glob $slews *INF*] >= 0 || "" in $slews} continue
+            if {[tcl::mathfunc::max {*}$slews] > $limit_ps} {
+                puts [format "eco: %s slew %.1f ps at %s, wire %.1f fF" [get_full_name $net] \
+                          [tcl::mathfunc::max {*}$slews] [get_full_name $load] $wire]
+                lappend found [get_full_name $net]
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# ------------------------------------------------------------------------------
+# Clock buffer sizing for the latest registers
+# ------------------------------------------------------------------------------
+# The latest of the top's own registers set the core tree's insertion and the port registers'
+# skew: on top route 11 the latest, u_link2.req_stage[138], took the clock at 659 ps, 16 stages
+# from the PLL, where a BUFx4 after 35 ps of wire took 42 ps. Each round finds the registers
+# over the aim and upsizes, on each one's clock path, the stage that takes longest and has a
+# larger master, where every register under it takes the clock after the port registers' mean,
+# so that none becomes the earliest. Tried on top route 11's final database with its fill taken
+# out, three rounds upsized eight stages and took the latest register from 659 to 621 ps, and
+# setup from -40.0 to -48.9 ps ahead of the repair that follows here.
+set clock_masters {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# Late arrivals are read without the constraints' 5% late derate, as the insertion limit and
+# the clock tree check count them.
+proc late_arrival {pin} {
+    set at [get_property $pin arrival_max_rise]
+    if {$at eq "" || [string match *INF* $at]} { return "" }
+    return [expr {$at / 1.05}]
+}
+
+# Register clock pins of the top reached by core_clk, with their late arrival.
+proc register_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [get_pins -hierarchical */* -filter "is_clock==1 && direction==input"] {
+        if {![get_property $pin is_register_clock]} continue
+        if {"core_clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+        set at [late_arrival $pin]
+        if {$at ne ""} { dict set arrivals [get_full_name $pin] $at }
+    }
+    return $arrivals
+}
+
+proc port_register_pins {} {
+    set ends [concat [get_fanin -to [all_outputs] -flat -startpoints_only] \
+                     [get_fanout -from [all_inputs] -flat -endpoints_only]]
+    lsort -unique [lmap pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $ends] \
+                                 -filter "is_clock==1 && direction==input"] { get_full_name $pin }]
+}
+
+# The clock buffers from a register's clock pin up to the first cell that is not one.
+proc clock_path_buffers {pin_name} {
+    set block [ord::get_db_block]
+    set path {}
+    set pin [get_pins $pin_name]
+    while 1 {
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] 0]
+        if {$driver eq ""} break
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst eq "NULL" || ![string match BUF*_ASAP7_75t_* [[$inst getMaster] getName]]} break
+        set input [get_pins [$inst getName]/A]
+        lappend path [list $inst [expr {[late_arrival $driver] - [late_arrival $input]}]]
+        set pin $input
+    }
+    return $path
+}
+
+# The earliest late arrival among the registers under a clock buffer.
+proc subtree_earliest {inst arrivals} {
+    set earliest 1e9
+    set nets [list [[$inst findITerm Y] getNet]]
+    for {set at 0} {$at < [llength $nets]} {incr at} {
+        foreach iterm [[lindex $nets $at] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set name "[$load getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $arrivals $name]} {
+                set earliest [expr {min($earliest, [dict get $arrivals $name])}]
+            } elseif {[string match BUF*_ASAP7_75t_* [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm Y] getNet]
+            }
+        }
+    }
+    return $earliest
+}
+
+proc size_late_clock_paths {aim_ps rounds} {
+    global block clock_masters
+    set ports [port_register_pins]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set arrivals [register_arrivals]
+        set port_times [lmap pin $ports { if {![dict exists $arrivals $pin]} continue; dict get $arrivals $pin }]
+        set mean  [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+        set limit [expr {min($aim_ps, $mean + 25.0)}]
+        set late  [dict filter $arrivals script {pin at} { expr {$at > $limit} }]
+        puts [format "eco: clock round %d, latest %.1f ps, port mean %.1f ps, %d registers over %.1f ps" $round \
+                  [tcl::mathfunc::max {*}[dict values $arrivals]] $mean [dict size $late] $limit]
+        set swaps [dict create]
+        foreach pin [dict keys $late] {
+            set best ""
+            set best_delay 0
+            foreach stage [clock_path_buffers $pin] {
+                lassign $stage inst delay
+                set index [lsearch $clock_masters [[$inst getMaster] getName]]
+                if {$index < 0 || $index == [llength $clock_masters] - 1} continue
+                if {$delay > $best_delay} { set best $inst; set best_delay $delay }
+            }
+            if {$best eq "" || [dict exists $swaps [$best getName]]} continue
+            if {[subtree_earliest $best $arrivals] < $mean} continue
+            set index [lsearch $clock_masters [[$best getMaster] getName]]
+            dict set swaps [$best getName] [lindex $clock_masters [expr {$index + 1}]]
+        }
+        if {![dict size $swaps]} {
+            puts "eco: clock round $round, no stage to upsize"
+            break
+        }
+        global_route -start_incremental
+        set touched {}
+        dict for {name master} $swaps {
+            set inst [$block findInst $name]
+            puts "eco: clock stage $name [[$inst getMaster] getName] -> $master"
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend touched [[$iterm getNet] getName] }
+            }
+        }
+        detailed_placement
+        foreach name [lsort -unique $touched] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        detailed_route -top_routing_layer M7 -droute_time_limit 1800
+        extract_for_timing 5_4_clock_$round
+        report_stage "eco clock round $round"
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Start
 # ------------------------------------------------------------------------------
@@ -452,6 +603,12 @@ relax_thresholds 40.0 [expr {$slvt_max - 2.0}]
 report_vt "eco relaxed"
 
 # ------------------------------------------------------------------------------
+# 2b Clock stages of the latest registers
+# ------------------------------------------------------------------------------
+# Aim 630 ps, 20 ps inside the 650 ps insertion limit, or 25 ps after the port registers' mean.
+size_late_clock_paths 630.0 3
+
+# ------------------------------------------------------------------------------
 # 3 Timing and limits on extracted wires
 # ------------------------------------------------------------------------------
 # Sign-off reads the scan enables' nets slower than the flow's extraction (359 ps against a
@@ -485,6 +642,36 @@ if {[worst_slack -min -corner fast] < 0} {
 if {$share > $slvt_max - 0.5} {
     relax_thresholds 25.0 [expr {$slvt_max - 1.0}]
     report_vt "eco relaxed again"
+}
+
+# A net that crosses a slice takes no buffer on the way, so the slew at its far end rests on
+# its wire. On top route 10, net31919 crossed slice 2 on 156 um of M7 from a BUFx12f: the flow
+# read 275 ps at its load and sign-off 357 ps against 320 ps (top sign-off 7), and it was the
+# only load over 240 ps on top route 11. A net with a load over 75% of the 320 ps limit gets M7
+# at 0.16 um, the kit's next width, with a fifth of the resistance, and is routed again.
+set wide_nets [slow_wire_nets 240.0 20.0]
+if {[llength $wide_nets]} {
+    create_ndr -name wide_m7 -width {M7 0.16} -spacing {M7 0.032}
+    global_route -start_incremental
+    foreach name $wide_nets {
+        assign_ndr -ndr wide_m7 -net $name
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        # a load connected again marks the net for the incremental global route
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental
+    detailed_route -top_routing_layer M7 -droute_time_limit 1800
+    extract_for_timing 5_4_widened
+    report_stage "eco widened"
+    puts "eco: [llength $wide_nets] nets on wide M7, loads over 240 ps after: [llength [slow_wire_nets 240.0 20.0]]"
+} else {
+    puts "eco: no load over 240 ps, no wide wire"
 }
 
 repair_scan_enable 15
