@@ -104,3 +104,4 @@ top_route_10,inr_top,closing,-35.7,-4632,2.4,,309,,199961,4180725,port-band grid
 top_signoff_7,inr_top,signoff,-35.3,,-0.4,,,,,4180725,--only slack electrical -j 1 on top route 10: shift hold met; func hold -0.4 FF one end; one slew pin 357 ps
 top_signoff_8,inr_top,signoff,,,,,,,,4180725,--only ir power -j 1 on top route 10: power pass 114.5 mW; ir VDD 3.45% VSS 3.90% VDDA pass (limit 2%)
 top_signoff_9,inr_top,signoff,,,,,,,,ed6abcc,--only clocks sdc constrained exceptions -j 1 on top route 8: ended in 3 h 36 min at 6.8 GB; sdc and exceptions pass; port skew 71 ps (32); 4469 ports with hold cut by the held-input exception (taken back in bbb860e)
+top_route_11,inr_top,closing,-53.2,-7872,1.6,,335,,201288,422ea95,closing stage pads shift hold: shift hold still -22.7 fast; padding cost 17 ps of setup; held-input budget changed instead (31ac3c1)
