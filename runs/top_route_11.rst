@@ -23,8 +23,9 @@ Closing stage, from ``build/inr_top/6_eco.log``::
 
 Router markers: 335. Padding the shift-hold misses left the worst of them
 where it was, since the 914 ends that needed most had no functional setup
-slack for one buffer, and it cost 17.4 ps of functional setup where the
-padded wires came out longer than the stage allowed for. The held inputs'
+slack for one buffer, and it cost 17.4 ps of functional setup although the
+step pads only ends with 25 ps of setup slack (the cause was not traced).
+The held inputs'
 shift budget was changed instead (commit 31ac3c1: they change 1 ns or more
 after scan_clk rises, as the tester's strobe does and as the scan shift
 check already drives them), so the step finds nothing to pad on the next
