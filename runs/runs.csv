@@ -105,3 +105,5 @@ top_signoff_7,inr_top,signoff,-35.3,,-0.4,,,,,4180725,--only slack electrical -j
 top_signoff_8,inr_top,signoff,,,,,,,,4180725,--only ir power -j 1 on top route 10: power pass 114.5 mW; ir VDD 3.45% VSS 3.90% VDDA pass (limit 2%)
 top_signoff_9,inr_top,signoff,,,,,,,,ed6abcc,--only clocks sdc constrained exceptions -j 1 on top route 8: ended in 3 h 36 min at 6.8 GB; sdc and exceptions pass; port skew 71 ps (32); 4469 ports with hold cut by the held-input exception (taken back in bbb860e)
 top_route_11,inr_top,closing,-53.2,-7872,1.6,,335,,201288,422ea95,closing stage pads shift hold: shift hold still -22.7 fast; padding cost 17 ps of setup; held-input budget changed instead (31ac3c1)
+top_route_12,inr_top,closing,-42.9,-4530,3.4,,363,,197001,d697d2d,grid of top trial 22; held-input shift budget 1 ns; shift hold +3.2 fast; clock insertion 558 ps skew 95 ps; flat func -67.7 hold -31.9
+top_signoff_10,inr_top,signoff,-63.5,,-6.5,,,,,d697d2d,--only slack electrical -j 1 on top route 12: electrical pass; setup -63.5 SS (408 ends; flow -36.1 on that path); hold -6.5 FF 9 ends func and shift
