@@ -39,7 +39,7 @@ ROUTE_DIRTY=1`` from the floorplan on; the bump list did not change.
 
 The clock tree came out about 90 ps shallower than on top route 10 with the
 same tree settings; the cause was not traced. The closing stage's clock
-sizing ran three rounds and upsized 68 stages; the latest register stayed at
+sizing ran three rounds and upsized 55 stages; the latest register stayed at
 537 to 541 ps (without derate), under its 630 ps aim, and the rounds worked
 on the 25 ps aim past the port registers' mean (494 ps), taking the
 registers over it from 730 to 153, with setup going from -59.6 to -58.4 ps
