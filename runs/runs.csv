@@ -107,3 +107,5 @@ top_signoff_9,inr_top,signoff,,,,,,,,ed6abcc,--only clocks sdc constrained excep
 top_route_11,inr_top,closing,-53.2,-7872,1.6,,335,,201288,422ea95,closing stage pads shift hold: shift hold still -22.7 fast; padding cost 17 ps of setup; held-input budget changed instead (31ac3c1)
 top_route_12,inr_top,closing,-42.9,-4530,3.4,,363,,197001,d697d2d,grid of top trial 22; held-input shift budget 1 ns; shift hold +3.2 fast; clock insertion 558 ps skew 95 ps; flat func -67.7 hold -31.9
 top_signoff_10,inr_top,signoff,-63.5,,-6.5,,,,,d697d2d,--only slack electrical -j 1 on top route 12: electrical pass; setup -63.5 SS (408 ends; flow -36.1 on that path); hold -6.5 FF 9 ends func and shift
+top_signoff_11,inr_top,signoff,,,,,,,,d697d2d,--only ir power -j 1 on top route 12: power pass; ir VDD 2.72% VSS 2.29% VDDA pass (limit 2%)
+top_trial_23,inr_top,global_route,-169.2,-127950,0.1,,963,,206846,d697d2d,M5 straps 0.216 um: probe VDD 14.9 -> 12.3 mV; setup 52 ps worse at global route; not taken

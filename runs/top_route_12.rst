@@ -102,3 +102,31 @@ pipe, where the flow read +3.4 ps of hold at FF.
 
 DRC and LVS (their 'tool:' rows stand). Clocks, constrained, ir and power
 run on it separately (runs/runs.csv).
+
+5 Top sign-off 11: ir and power
+===============================
+
+``signoff run signoff/inr_top.toml --only ir,power -j 1`` on this layout,
+60 minutes, 15.3 GB at most for the command::
+
+    PASS  power        5 of 5 items passed
+    OPEN  ir           1 of 3 items passed
+        fail drop/VDD: 2.7157 % (at most 2), 19 mV at clkbuf_leaf_782_port_inner_2607 (642.897, 20.25)
+        fail drop/VSS: 2.2866 % (at most 2), 16 mV at _075753_ (666.873, 20.52)
+
+VDDA passes. Against top sign-off 8 (top route 10: 3.45% and 3.90%) the
+PLL's VSS pin and the west leg's bands are gone from the worst points, as
+the probe of top trial 22 showed; the south edge's port band is now the
+worst on both rails. Binned over 40 um squares, VDD reads 13 to 19 mV along
+the south edge and 12 to 15 mV along the south leg's north edge. The probe
+read 14.9 mV on VDD on this database, so sign-off read 1.28 times it.
+
+6 Top trial 23: wider M5 straps
+===============================
+
+On this database the probe read 12.3 mV on VDD and 11.5 mV on VSS with the
+M5 straps at 0.216 um (the kit's next width) in place of 0.12 um. The trial
+flow (floorplan to detailed route at four threads, in a copy of the
+sources with only that change) read -169.2 ps of setup after the global
+route's repair, against -117.2 ps on top route 12, and 963 markers after the
+detailed route against 828, so the change was not taken.
