@@ -231,13 +231,21 @@ and draw up to 1.5 W/mm2, against well under 0.1 W/mm2 over most of the
 core. Across both bands, 40 um deep, M6 runs every 6.7 um. The bump rows lie
 so that a VSS row runs inside each band (y = 12.2 um and 372.2 um), and a
 VDD strap on M8 runs along the inner side of each band, 3 um from its edge.
+The west leg's port registers, in the 92 um between the notch and its lower
+slices and north of its upper slices, have M6 every 6.7 um too, from 60 um
+below the lower slices up to them and over 100 um north of the upper ones.
 M7 keeps its 40 um pitch over the slices, since the write-back buses cross
-the slices on it.
+the slices on it; wider M5 straps (0.216 um) were tried and cost 52 ps of
+setup at global route (top trial 23).
 
 The slices draw about 3 W/mm2. A bump area of 40 x 40 um then carries
 4.8 mW, or 7.6 mA at 0.63 V, and the top's share of the drop is 2%. The grid
 is offset so that its M9 straps cross the PLL clear of its supply pins, and
-the M8 straps that cross it join its VSS pin.
+the M8 straps that cross it join its VSS pin. Since no core bump comes
+within 20 um of a VDDA bump, the PLL's VSS current reaches the bumps on the
+neighbouring M9 straps over ten more VSS straps on M8, five in each of the
+two 20 um gaps of the lattice that cross the PLL, 1.6 um wide and 3.2 um
+apart. They lie off the bump lattice and get no bump.
 
 VDDA has two bumps of its own, one on each of the PLL's two M9 VDDA pins, on
 M9 wires drawn over those pins, and no strap of the core grid. It is on M9
