@@ -612,8 +612,11 @@ size_late_clock_paths 630.0 3
 # 3 Timing and limits on extracted wires
 # ------------------------------------------------------------------------------
 # Sign-off reads the scan enables' nets slower than the flow's extraction (359 ps against a
-# 320 ps limit at u_link4, partial sign-off on top route 3), so slews keep 15% in hand.
-repair_on_routes $rules 2.0 15
+# 320 ps limit at u_link4, partial sign-off on top route 3), so slews keep 15% in hand. It also
+# reads long clock wires 10 to 20% slower: with 2 ps of hold in hand, sign-off read -6.5 ps of
+# hold at FF on 9 ends where the flow read +3.4 ps (top sign-off 10), so hold keeps 8 ps; on
+# top route 13 that left setup where it was (-43.0 against -42.9 ps) with 33 fewer cells.
+repair_on_routes $rules 8.0 15
 report_stage "eco repaired"
 set share [report_vt "eco repaired"]
 
