@@ -109,3 +109,5 @@ top_route_12,inr_top,closing,-42.9,-4530,3.4,,363,,197001,d697d2d,grid of top tr
 top_signoff_10,inr_top,signoff,-63.5,,-6.5,,,,,d697d2d,--only slack electrical -j 1 on top route 12: electrical pass; setup -63.5 SS (408 ends; flow -36.1 on that path); hold -6.5 FF 9 ends func and shift
 top_signoff_11,inr_top,signoff,,,,,,,,d697d2d,--only ir power -j 1 on top route 12: power pass; ir VDD 2.72% VSS 2.29% VDDA pass (limit 2%)
 top_trial_23,inr_top,global_route,-169.2,-127950,0.1,,963,,206846,d697d2d,M5 straps 0.216 um: probe VDD 14.9 -> 12.3 mV; setup 52 ps worse at global route; not taken
+top_signoff_12,inr_top,signoff,,,,,,,,d697d2d,--only clocks -j 1 on top route 12: port skew 40.6 ps SS (32), 696 of 11184 over; 3 h 22 min
+top_signoff_13,inr_top,signoff,,,,,,,,d697d2d,--only constrained -j 1 on top route 12: pass (row removed); 3 h 22 min

@@ -130,3 +130,22 @@ flow (floorplan to detailed route at four threads, in a copy of the
 sources with only that change) read -169.2 ps of setup after the global
 route's repair, against -117.2 ps on top route 12, and 963 markers after the
 detailed route against 828, so the change was not taken.
+
+7 Top sign-offs 12 and 13: clocks, constrained
+==============================================
+
+Each alone at one job on this layout, side by side, 3 h 22 min and 6.7 GB
+each::
+
+    OPEN  clocks       13 of 16 items passed
+        fail port_skew/func/SS/core_clk: 0.040639 ns (at most 0.032), u_link1.rsp_stage[714]$_SDFF_PP0_/CLK at 0.5282, mean 0.4876; 696 of 11184 port registers over
+        fail port_skew/func/TT/core_clk: 0.039642 ns (at most 0.032), ...; 784 of 11184 port registers over
+        fail port_skew/func/FF/core_clk: 0.03905 ns (at most 0.032), ...; 825 of 11184 port registers over
+    FAIL  constrained  19 of 20 items passed
+        fail pending/*: nothing fails under the pending row inr_top:constrained: remove the row
+
+Constrained passes with the held inputs' hold kept from a 1 ns budget, so
+its row is removed. Port skew fell from 71.0 ps (top route 8) to 40.6 ps,
+with more registers over the 32 ps bar (696 against 46): the shallower tree
+and the clock sizing drew the late registers in, and the worst now lie
+about 41 ps after the mean.
