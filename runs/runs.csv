@@ -111,3 +111,5 @@ top_signoff_11,inr_top,signoff,,,,,,,,d697d2d,--only ir power -j 1 on top route 
 top_trial_23,inr_top,global_route,-169.2,-127950,0.1,,963,,206846,d697d2d,M5 straps 0.216 um: probe VDD 14.9 -> 12.3 mV; setup 52 ps worse at global route; not taken
 top_signoff_12,inr_top,signoff,,,,,,,,d697d2d,--only clocks -j 1 on top route 12: port skew 40.6 ps SS (32), 696 of 11184 over; 3 h 22 min
 top_signoff_13,inr_top,signoff,,,,,,,,d697d2d,--only constrained -j 1 on top route 12: pass (row removed); 3 h 22 min
+top_route_13,inr_top,closing,-43.0,-4502,6.6,,359,,196968,37f2de8,closing stage with 8 ps hold margin on top route 12's database (fresh checkout); flat func -67.8 hold -28.9
+top_signoff_14,inr_top,signoff,-63.6,,-4.7,,,,,37f2de8,--only slack -j 1 on top route 13: setup -63.6 SS 403 ends; hold -4.7 FF 7 ends func and shift
