@@ -113,3 +113,4 @@ top_signoff_12,inr_top,signoff,,,,,,,,d697d2d,--only clocks -j 1 on top route 12
 top_signoff_13,inr_top,signoff,,,,,,,,d697d2d,--only constrained -j 1 on top route 12: pass (row removed); 3 h 22 min
 top_route_13,inr_top,closing,-43.0,-4502,6.6,,359,,196968,37f2de8,closing stage with 8 ps hold margin on top route 12's database (fresh checkout); flat func -67.8 hold -28.9
 top_signoff_14,inr_top,signoff,-63.6,,-4.7,,,,,37f2de8,--only slack -j 1 on top route 13: setup -63.6 SS 403 ends; hold -4.7 FF 7 ends func and shift
+top_signoff_15,inr_top,signoff,,,,,,,,d697d2d,--only lvs -j 1 on top route 12: ended by the kernel at about 45 GB after 16 min (exit 137); tool: row stays

@@ -149,3 +149,12 @@ its row is removed. Port skew fell from 71.0 ps (top route 8) to 40.6 ps,
 with more registers over the 32 ps bar (696 against 46): the shallower tree
 and the clock sizing drew the late registers in, and the worst now lie
 about 41 ps after the mean.
+
+8 Top sign-off 15: LVS tried again
+==================================
+
+``signoff run signoff/inr_top.toml --only lvs -j 1`` alone on this layout,
+with nothing else running: the machine's used memory stayed near 12 GB for
+the first eight minutes, rose to 45 GB by the sixteenth, and the kernel
+ended the run (exit 137), as on top route 6. The row keeps its 'tool:'
+reason.
