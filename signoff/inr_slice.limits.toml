@@ -28,4 +28,4 @@ uncertainty_ns = [0.008, 0.020]
 
 [[goal]]
 figure = "bench_flits_per_cycle"    # workload run, round trip just under four cycles per window entry
-min = 0.98
+min = 0.995                         # one flit per cycle in the steady part of the stream

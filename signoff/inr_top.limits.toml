@@ -72,7 +72,7 @@ output_ns = [0.0, 3.2]
 
 [[goal]]
 figure = "bench_flits_per_cycle"    # workload run over all eight links
-min = 0.98
+min = 0.995                         # one flit per cycle in the steady part of the stream
 
 [[goal]]
 figure = "bench_rsp_to_axi_cycles"  # response flit at a link pin to its write data at an AXI pin
