@@ -176,8 +176,8 @@ module inr_slice_tb_switch (
     end
     if (c.lost == 4'd0) begin
       outstanding++;
-      if (outstanding > window)
-        fail($sformatf("%s: %0d requests outstanding, window %0d", name, outstanding, window));
+      if (outstanding > window + 2)
+        fail($sformatf("%s: %0d requests outstanding, window %0d allows %0d", name, outstanding, window, window + 2));
     end
     // The round trip runs from the request's cycle at the pins to the last flit
     // of its chunk there, when the chunk's four flits leave back to back.

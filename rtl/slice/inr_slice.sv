@@ -162,7 +162,9 @@ module inr_slice
   logic [5:0]    return0_row;
   logic          return1;
   logic [5:0]    return1_row;
-  logic          all_granted;
+  logic          age_unstarted;
+  logic          due_soon;
+  logic          hold_grants;
   logic          rows_idle;
   logic          unstarted_idle;
 
@@ -364,11 +366,16 @@ module inr_slice
     .c2_retire        (c2_retire),
     .c2_index         (c2_index),
     .c2_rows          (c2_rows),
-    .age_unstarted    (all_granted),
+    .age_unstarted    (age_unstarted),
+    .due_soon         (due_soon),
     .aged_valid       (aged_valid),
     .aged_index       (aged_index),
     .aged_gen         (aged_gen)
   );
+
+  // A timeout's token and missing flits need cycles with no flit in the
+  // input register, which the switch leaves only when it runs out of grants.
+  assign hold_grants = due_soon | inject_valid;
 
   inr_slice_grants u_grants (
     .clk               (clk),
@@ -378,6 +385,7 @@ module inr_slice
     .unstarted_timeout (unstarted_timeout),
     .event_class       (event_class),
     .issue_pending     (issue_pending),
+    .hold_grants       (hold_grants),
     .issue_req         (issue_req),
     .issue_class       (issue_class),
     .issue_ok          (issue_ok),
@@ -387,7 +395,7 @@ module inr_slice
     .return1_row       (return1_row),
     .head_rows         (head_rows),
     .grant             (lnk_rsp_credit),
-    .all_granted       (all_granted),
+    .age_unstarted     (age_unstarted),
     .rows_idle         (rows_idle),
     .unstarted_idle    (unstarted_idle)
   );

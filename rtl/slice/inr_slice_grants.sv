@@ -16,6 +16,7 @@ module inr_slice_grants
 
   // Walker issue; pending says a chunk waits to issue
   input  logic        issue_pending,
+  input  logic        hold_grants,
   input  logic        issue_req,
   input  logic [1:0]  issue_class,
   output logic        issue_ok,
@@ -30,7 +31,7 @@ module inr_slice_grants
   output logic [23:0] head_rows,
 
   output logic        grant,
-  output logic        all_granted,
+  output logic        age_unstarted,
   output logic        rows_idle,
   output logic        unstarted_idle
 );
@@ -107,7 +108,14 @@ module inr_slice_grants
   assign widen       = (issue_rows > widest);
   assign widen_rows  = widen ? times_grants(issue_rows - widest, grants, grants3) : 12'd0;
   assign widen_short = (widen_rows > {5'd0, free_rows});
-  assign issue_ok    = !pipe_event & !widen_short;
+
+  // An issue can share its cycle with an intake event when it widens
+  // nothing, neither before the event nor after it, so that one update of
+  // the counts covers both. Requests are four cycles apart at full rate,
+  // and a slip for an event would cost a request slot for good.
+  logic issue_with_event;
+  assign issue_with_event = class_dec ? (issue_rows <= widest_after) : !widen;
+  assign issue_ok         = !widen_short & (!pipe_event | issue_with_event);
 
   logic issue;
   assign issue = issue_req & issue_ok;
@@ -115,8 +123,9 @@ module inr_slice_grants
   // -------- Grant --------
   // Grants stop while a wider chunk waits for rows, so that first flits
   // return the rows of the unused grants instead of new grants taking them.
+  // They also stop while a timeout needs a cycle with no flit.
   logic send;
-  assign send = !pipe_event & !issue & !(issue_pending & widen_short) & (grants < GRANT_LIMIT) &
+  assign send = !pipe_event & !issue & !hold_grants & !(issue_pending & widen_short) & (grants < GRANT_LIMIT) &
                 ({1'b0, grants} < unstarted_total) & (widest != 3'd0) & ({4'd0, widest} <= free_rows);
 
   // -------- State update --------
@@ -150,17 +159,14 @@ module inr_slice_grants
         count = unstarted[c];
         if (class_dec & (event_class == 2'(c)))
           count = count - 8'd1;
-        else if (issue & (issue_class == 2'(c)))
+        if (issue & (issue_class == 2'(c)))
           count = count + 8'd1;
         unstarted[c] <= count;
         some[c]      <= (count != 8'd0);
         many[c]      <= (count > 8'd1);
       end
 
-      if (class_dec)
-        unstarted_total <= unstarted_total - 9'd1;
-      else if (issue)
-        unstarted_total <= unstarted_total + 9'd1;
+      unstarted_total <= unstarted_total - {8'd0, class_dec} + {8'd0, issue};
 
       if (class_dec)
         widest <= widest_after;
@@ -215,15 +221,15 @@ module inr_slice_grants
     end
   end
 
-  // Unstarted chunks age only when the slice is not holding grants back
-  // for lack of drained rows: every one holds a grant, the grant limit is
-  // reached with rows to spare, or staging is empty.
+  // Unstarted chunks age except while a grant is held back for rows: fewer
+  // grants than the limit and than the unstarted chunks are out, and the
+  // rows for the next grant, or for widening them all, are short.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      all_granted <= 1'b0;
+      age_unstarted <= 1'b0;
     else
-      all_granted <= ({1'b0, grants} >= unstarted_total) |
-                     ((grants >= GRANT_LIMIT) & ({4'd0, widest} <= free_rows)) | (fifo_count == 7'd64);
+      age_unstarted <= !((grants < GRANT_LIMIT) & ({1'b0, grants} < unstarted_total) &
+                         (({4'd0, widest} > free_rows) | (issue_pending & widen_short)));
   end
 
   assign rows_idle      = (fifo_count == 7'd64);

@@ -50,6 +50,7 @@ module inr_slice_scoreboard
 
   // Timeout candidates; unstarted chunks age only when grants are not held back
   input  logic        age_unstarted,
+  output logic        due_soon,
   output logic        aged_valid,
   output logic [7:0]  aged_index,
   output logic        aged_gen
@@ -195,13 +196,26 @@ module inr_slice_scoreboard
   logic [8:0]   free_pick;
   logic [8:0]   aged_pick;
 
+  logic [ENTRIES-1:0] due_vector;
+
   always_comb begin
     free_vector = '0;
     aged_vector = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       free_vector[e] = (state[e] == ENTRY_FREE);
       aged_vector[e] = (state[e] == ENTRY_WAIT) & (age[e] == 2'd3);
+      due_vector[e]  = (state[e] == ENTRY_WAIT) & (age[e] == 2'd2) & (started[e] | age_unstarted);
     end
+  end
+
+  // An entry that times out at the next tick stops new grants for the last
+  // 128 cycles before it, so that the flit stream has a gap for its token
+  // by the time it is due.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      due_soon <= 1'b0;
+    else
+      due_soon <= (tick_count[9:7] == 3'b111) & (|due_vector);
   end
 
   // Two-level priority encode: group of sixteen first, then the entry in it

@@ -108,13 +108,17 @@ module inr_slice_walker
 
   assign head_pop = (state == WALK_IDLE) & head_valid;
 
-  // A chunk leaving the window in this cycle opens it at once
+  // The count runs from the output register to the lookup, six cycles more
+  // than the switch sees at the top's pins, so two more chunks are allowed
+  // to keep full rate up to a round trip of 4 x WINDOW - 1 at the pins. A
+  // chunk leaving the window in this cycle opens it at once.
+  localparam int LIMIT = WINDOW + 2;
+
   logic window_open;
-  logic word_steady;
-  assign window_open = (outstanding < 8'(WINDOW)) | (chunk_done & (outstanding == 8'(WINDOW)));
+  assign window_open = (outstanding < 8'(LIMIT)) | (chunk_done & (outstanding == 8'(LIMIT)));
 
   // Barrier: a change of staging mode waits until nothing is in flight
-  assign ready_to_issue = (state == WALK_RUN) & (gap == 2'd0) & (credits != 8'd0) & word_steady &
+  assign ready_to_issue = (state == WALK_RUN) & (gap == 2'd0) & (credits != 8'd0) &
                           window_open & free_valid &
                           ((mode == chunk_mx) | !staging_busy);
 
@@ -217,13 +221,13 @@ module inr_slice_walker
   // -------- Request registers --------
   // The request word is copied into staged, and staged into the output
   // register, in every cycle, so the output flops have a single flop source
-  // and sit by the pins. The walker issues only when the word did not change
-  // in the last cycle, so staged holds the issuing chunk.
+  // and sit by the pins. The valid bit follows two cycles after the issue,
+  // with the word of the issuing cycle.
   logic [49:0] request_word;
   logic [49:0] staged;
+  logic        issued_q;
 
   assign request_word = {src_fmt, !free_gen, free_index, address};
-  assign word_steady  = (request_word == staged);
 
   always_ff @(posedge clk) begin
     staged   <= request_word;
@@ -231,10 +235,13 @@ module inr_slice_walker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      issued_q  <= 1'b0;
       req_valid <= 1'b0;
-    else
-      req_valid <= issue;
+    end else begin
+      issued_q  <= issue;
+      req_valid <= issued_q;
+    end
   end
 
 endmodule
