@@ -65,7 +65,8 @@ ci-top-checks:
 	python3 scripts/check_flow_slack.py inr_top place $(TOP_OUT)/3_place_ends.rpt $(TOP_OUT)/3_place_hold.rpt
 	python3 scripts/check_floorplan_top.py $(TOP_OUT)/3_place.def $(SLICE_LEF)
 	python3 scripts/check_flow_slack.py inr_top route $(TOP_OUT)/6_final_ends.rpt $(TOP_OUT)/6_final_hold.rpt \
-	    $(TOP_OUT)/6_final_drc.rpt
+	    $(TOP_OUT)/6_final_drc.rpt --hold shift_hold_slow=$(TOP_OUT)/6_final_shift_hold_slow.rpt \
+	    --hold shift_hold_fast=$(TOP_OUT)/6_final_shift_hold_fast.rpt
 	$(MAKE) --no-print-directory check-scan-top
 
 ci-top-early:

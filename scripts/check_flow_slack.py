@@ -2,17 +2,20 @@
 # ==============================================================================
 # check_flow_slack.py: flow slack and router DRC against pending
 # ==============================================================================
-"""Usage: check_flow_slack.py LEVEL STAGE ENDS.rpt HOLD.rpt [DRC.rpt]
+"""Usage: check_flow_slack.py LEVEL STAGE ENDS.rpt HOLD.rpt [DRC.rpt] [--hold KIND=REPORT ...]
 
 Fails when the stage's worst setup or hold slack is negative, or the router
 left DRC markers, and signoff/pending has no row for it. The rows are the
-project's own keys: flow_LEVEL_STAGE_setup, flow_LEVEL_STAGE_hold and
-flow_LEVEL_route_drc. A report that is missing or cannot be read fails, and so does an empty
-setup report or one whose rows don't parse.
+project's own keys: flow_LEVEL_STAGE_setup, flow_LEVEL_STAGE_hold,
+flow_LEVEL_route_drc, and flow_LEVEL_STAGE_KIND for each further hold report
+(the shift mode's, for example). A report that is missing or cannot be read
+fails, and so does an empty setup report, one whose rows don't parse, or a
+hold report without a path.
 
 Seen failing on bad inputs: an empty setup report, a setup report holding
 only a group header, a hold report without a path, a negative slack not
-listed in pending.
+listed in pending, a shift hold report with a negative slack not listed, a
+missing shift hold report, a --hold argument without a kind.
 """
 
 import re
@@ -69,18 +72,41 @@ def worst_hold(path):
     return min(slacks)
 
 
+def split_args(argv):
+    """Positional arguments, and the further hold reports by kind."""
+    positional, extra = [], {}
+    args = iter(argv[1:])
+    for arg in args:
+        if arg != "--hold":
+            positional.append(arg)
+            continue
+        kind, _, report = next(args, "").partition("=")
+        if not re.fullmatch(r"[a-z0-9_]+", kind) or not report:
+            raise ValueError("--hold needs KIND=REPORT")
+        extra[kind] = Path(report)
+    return positional, extra
+
+
 def main(argv):
-    if len(argv) not in (5, 6):
+    try:
+        positional, extra = split_args(argv)
+    except ValueError as error:
+        print(f"FAIL {error}", file=sys.stderr)
+        return 2
+    if len(positional) not in (4, 5):
         print(__doc__.strip(), file=sys.stderr)
         return 2
-    level, stage, ends, hold = argv[1], argv[2], Path(argv[3]), Path(argv[4])
-    drc = Path(argv[5]) if len(argv) == 6 else None
+    level, stage = positional[0], positional[1]
+    ends, hold = Path(positional[2]), Path(positional[3])
+    drc = Path(positional[4]) if len(positional) == 5 else None
     keys = pending_keys()
     failures = 0
 
     # Setup and hold
     try:
         figures = {"setup": worst_setup(ends), "hold": worst_hold(hold)}
+        for kind, report in extra.items():
+            figures[kind] = worst_hold(report)
     except (OSError, ValueError) as error:
         print(f"FAIL {level} {stage}: {error}")
         return 1
