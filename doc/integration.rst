@@ -34,14 +34,18 @@ data or stop the block, and the block does not detect every such case.
    * - Link layer and switch
      - Sends flits only against a response grant, all four flits of one
        outstanding chunk per grant, the first of them at most 64 cycles after
-       the grant. The on-die link layer buffers the returned chunks for the
+       the grant, or after the chunk has returned to the link layer if that
+       is later. The on-die link layer buffers the returned chunks for the
        whole window (48 chunks per port at ``WINDOW`` 48), so the grant loop
        does not reach the switch. A slice never has more than 16 grants out
        whose first flit has not arrived.
    * - Link layer and switch
      - Delivers every response within 4,096 cycles of its request, or never.
        Once it has spent a grant on a chunk, at least one flit of that chunk
-       arrives within that bound.
+       arrives within that bound. Cycles in which the link layer holds a
+       returned chunk of the slice and no unused grant do not count toward
+       the bound. A response later than 2,048 cycles after its request can
+       find its chunk timed out (interface specification, section 8).
    * - Link layer and switch
      - If it can duplicate a flit, delivers the copy before the entry of its
        tag is allocated twice more.
@@ -89,10 +93,11 @@ request at the pins to the last flit of its chunk, the slice workload
 sustains 0.990 flit per cycle and the top workload 0.980 per port. A longer
 round trip lowers the rate in proportion. Two slices together fill their AXI
 master at one transfer per cycle, and a slice alone gets every other transfer.
-In the top testbench the results of FP32 sums reach the AXI pins at most 15
-cycles after their earliest flit at the link pins, without contention. BF16
-to FP32 results take up to 20 cycles, because each flit makes two beats,
-against a goal of 16 cycles that is still open.
+In the top testbench the element beats of FP32 sums reach the AXI pins at most
+15 cycles after their earliest flit at the link pins, without contention. The
+bound of 16 cycles covers scale writes, one cycle after their beat: 16 cycles
+for FP32 to MXFP8. BF16 to FP32 results take up to 21 cycles, because each
+flit makes two beats, so the testbench's goal of 16 cycles is still open.
 
 4 Forwarded clocks
 ==================

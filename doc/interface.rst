@@ -17,7 +17,8 @@ All link, descriptor and AXI ports are synchronous to ``core_clk``
 (1.5625 GHz), which the block makes from its PLL and forwards at each of these
 interfaces. Every budget below is an input or output delay counted from the
 mean clock arrival at the interface's registers, which the forwarded clock
-matches within ±20 ps.
+matches within ±20 ps. Cycle counts run from the rising edge that takes an
+input to the edge at which the output changes.
 
 2 Ports
 =======
@@ -352,7 +353,8 @@ The core reset reaches the units through a registered tree across the die.
 Every core-domain output is at its reset value by the fourth rising
 ``core_clk`` edge after ``core_rst_n`` falls, and from then on until the
 release every valid, ready and credit output is low and every transfer at the
-inputs is ignored.
+inputs is ignored. When the core leaves reset, ``desc_ready`` and ``bready``
+rise one cycle before ``lnk_active``.
 
 2.2 Slice
 ---------
@@ -417,7 +419,8 @@ The reasons for each share are given in the slice port budgets document.
      - out
      - 1
      - 480 ps
-     - room in the four-entry slice descriptor queue
+     - room in the four-entry slice descriptor queue. The walker holds one
+       more, so a stalled slice takes five.
    * - ``sd_data``
      - in
      - 124
@@ -507,7 +510,7 @@ The reasons for each share are given in the slice port budgets document.
      - out
      - 1
      - 480 ps
-     - chunk in error
+     - error flit or missing flit in the transfer's staging row
    * - ``wb_data``
      - out
      - 512
@@ -533,6 +536,10 @@ The reasons for each share are given in the slice port budgets document.
      - 1
      - 480 ps
      - one-cycle pulse per chunk marked in error
+
+A slice descriptor is taken in a cycle with ``sd_valid`` and ``sd_ready``
+high. A descriptor is given to the slice only after every write of an earlier
+descriptor with its tag has left the slice.
 
 The write-back port is a valid and ready handshake. A transfer is taken in a
 cycle with both high, and ``wb_valid`` and the transfer stay unchanged until
@@ -598,15 +605,14 @@ or 3, if no other report is waiting. The report is taken in a cycle with
 ``desc_done_valid`` and ``desc_done_ready`` high, and holds until then.
 ``desc_done_error`` is 1 if any of the following touched the descriptor: a
 write response other than OKAY, a flit with its error flag or a parity error, a
-timed-out chunk, a reserved ``dst_fmt``, or a loss of PLL lock while it was in
-flight. A descriptor with ``length`` 0 is reported without any write and with
-``desc_done_error`` 0. A descriptor with a reserved ``dst_fmt`` is reported
-without any write and with ``desc_done_error`` 1, whatever its length. Both
-pass through the queue in order and, from an empty queue, are reported four
-cycles after they are taken. A lock loss marks only descriptors that have left
-the queue. Tags are reported in the order their descriptors finish, and when
-several are ready in one cycle, the lowest tag first. A tag is in flight from
-the cycle its descriptor leaves the queue until its report is taken.
+timed-out chunk, a reserved ``dst_fmt``, or a loss of PLL lock after it left
+the queue and before its last write response. A descriptor with ``length`` 0 is
+reported without any write and with ``desc_done_error`` 0. A descriptor with a
+reserved ``dst_fmt`` is reported without any write and with ``desc_done_error``
+1, whatever its length. Both pass through the queue in order and, from an empty
+queue, are reported four cycles after they are taken. When several tags wait,
+the lowest is reported first. A tag is in flight from the cycle its descriptor
+leaves the queue until its report is taken.
 
 4 Link port
 ===========
@@ -688,10 +694,14 @@ the switch sends all four flits of one outstanding chunk of its choice. Flits
 of different chunks can interleave in any order, and the four flits of a chunk
 can come in any order. The switch never sends a flit without a grant, and the
 first flit of a granted chunk reaches the port at most 64 cycles after the
-grant. The switch delivers every response within 4,096 cycles of its request,
-or never, and once it has spent a grant on a chunk, at least one flit of that
-chunk arrives within that bound. If the link can duplicate a flit, the copy
-reaches the port before the entry of its tag is allocated twice more.
+grant, or after the chunk has returned to the link layer if that is later.
+The switch delivers every response within 4,096 cycles of its request, or
+never, and once it has spent a grant on a chunk, at least one flit of that
+chunk arrives within that bound. Cycles in which the link layer holds a
+returned chunk of the slice and no unused grant do not count toward the bound.
+A response later than 2,048 cycles after its request can find its chunk timed
+out (section 8). If the link can duplicate a flit, the copy reaches the port
+before the entry of its tag is allocated twice more.
 
 4.5 Link start
 --------------
@@ -843,8 +853,8 @@ count completes. Bytes whose data never arrived have their strobes low. For a
 chunk that had received some flits, those are the bytes of each missing flit,
 and for MXFP8 every element and the scale byte of a block that lacks a flit. A
 chunk that had received no flit writes every beat and scale write with all
-strobes low. The writes of a timed-out chunk carry the error flag, so its
-descriptor is reported with ``desc_done_error`` 1.
+strobes low. The descriptor of a timed-out chunk is reported with
+``desc_done_error`` 1.
 
 6 Register ring
 ===============
@@ -908,7 +918,8 @@ The registers are 32 bits wide and listed below. Bits not named read as 0.
      - RW
      - 0x0000_00A0
      - Bits 11:0 PLL configuration (0x0A0 multiplies the reference by ten),
-       bit 12 PLL bypass select. Applied to the PLL only during a core reset.
+       bit 12 PLL bypass select, which runs the core on ``ref_clk``. Applied
+       to the PLL only during a core reset.
    * - 0x02
      - ``STATUS``
      - RO
@@ -949,7 +960,8 @@ The registers are 32 bits wide and listed below. Bits not named read as 0.
 A write to a read-only register is ignored, and its response carries the
 register's value. A request to any other address gets a response with data 0.
 Status bits 2 to 0 pass through two-stage synchronizers into the ring domain
-and lag by two ring cycles.
+and lag by two ring cycles. After a ring reset they read 0 until two ring
+cycles after the node starts answering.
 
 The counters live in the core domain. They saturate at 0xFFFF_FFFF and are
 cleared by a core reset only. A ring read returns a copy that the ring domain
@@ -1036,7 +1048,8 @@ counted in ``DROPPED`` and its data is discarded.
    * - Tag with the wrong generation bit
      - Dropped.
    * - Flit received twice
-     - The second copy is dropped. The first copy's data is used.
+     - The second copy is dropped with its error flag and parity. The first
+       copy's data is used.
    * - Flit of a chunk that timed out (late flit)
      - Dropped. The chunk's writes have already gone out with strobes low.
    * - Missing flit or missing chunk
@@ -1050,14 +1063,16 @@ counted in ``DROPPED`` and its data is discarded.
    * - Reserved ``dst_fmt``
      - Accepted and reported in error without any write.
    * - Loss of PLL lock after the first lock
-     - ``lock_lost`` is set and every descriptor in flight is reported in
-       error. Nothing is reset.
+     - ``lock_lost`` is set, and every descriptor that has left the queue
+       and still waits for write responses is reported in error. Nothing is
+       reset.
    * - Flit or credit while ``lnk_active`` is low
      - Ignored.
    * - Flit with a corrupted tag that was the first of its chunk
      - Dropped. The grant the switch spent on it stays counted and its
        staging rows stay reserved until the next core reset.
-   * - Every flit of a granted chunk lost, or later than 4,096 cycles
+   * - Every flit of a granted chunk lost, or later than the bound of
+       section 4.4
      - The chunk times out and is written with every strobe low. Its grant
        stays counted and its rows reserved until the next core reset, as for
        a corrupted tag. The partner rule of section 4.4 excludes it.
@@ -1080,9 +1095,9 @@ or that the order is free.
        taken. It is then processed normally.
    * - Zero-length or reserved-format descriptor with a tag in flight
      - Waits at the queue head in the same way, then is reported at once.
-   * - Several descriptors finishing in one cycle
-     - Reported one per cycle at most, the lowest tag first. Order among
-       descriptors is otherwise the order in which they finish.
+   * - Several tags waiting for their reports
+     - Reported one per cycle at most. When several tags wait, the lowest is
+       reported first.
    * - Two beats to one address
      - Order free. Writes of different slices, masters and descriptors are
        not ordered, so overlapping result ranges of descriptors in flight

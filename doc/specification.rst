@@ -94,7 +94,8 @@ sends a grant as a one-cycle pulse on ``lnk_rsp_credit`` when it has reserved
 staging rows for one more chunk, and the switch then sends all four flits of
 any one chunk that it holds for this slice. The grant loop ends in the on-die
 link layer, which buffers returned chunks for the whole window, so the first
-flit follows its grant within 64 cycles. The slice holds at most 16 unused
+flit follows its grant within 64 cycles, or within 64 cycles of the chunk's
+return to the link layer if that is later. The slice holds at most 16 unused
 grants at the switch. The reservation rules are given in section 6.
 
 2.4 Conversion
@@ -168,8 +169,8 @@ The units of the top are listed below.
        when all eight are held.
    * - Completion counter
      - 16 counters, one per tag, of expected and received AXI write responses,
-       and an error flag per tag. Reports finished tags on the completion port,
-       the lowest tag first when several are pending.
+       and an error flag per tag. Reports finished tags on the completion port.
+       When several tags wait, the lowest is reported first.
    * - Slice port
      - One per slice. Takes the slice's descriptors and write-back transfers.
        Returns a descriptor credit to the queue per descriptor taken, and
@@ -360,8 +361,10 @@ offers an entry twice.
 The specification's bound is 16 cycles from an FP32 response flit at a link
 pin to its write data at an AXI pin, without contention. It is counted from the
 earliest flit of the beat, so a beat that needs four flits first waits up to
-three cycles for its last one. The segments are listed below for the worst FP32
-format (FP32 to MXFP8, mode B, four flits per beat).
+three cycles for its last one. The bound covers scale writes, one cycle after
+their beat: 16 cycles for FP32 to MXFP8. The segments of an element beat are
+listed below for the worst FP32 format (FP32 to MXFP8, mode B, four flits per
+beat).
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +396,8 @@ whose registers drive the AXI pins. In mode A the slice segment is 6 cycles.
 
 The top testbench measures the figure for every format pair, with one chunk
 per slice and the slices 48 cycles apart, so no two slices meet at a master.
-The workload run gave the figures listed below, for the worst beat of each
-pair.
+The workload run gave the figures listed below, for the worst element beat of
+each pair with the flits of a chunk back to back.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +410,7 @@ pair.
    * - FP32
      - 13
      - FP32
-     - 20
+     - 21
    * - BF16
      - 12
      - BF16
@@ -421,16 +424,15 @@ pair.
      - MXFP8
      - 14
 
-Every FP32-source pair meets the bound, with 15 cycles at most. Multi-beat
-chunks and scale writes can read a cycle or two above the segments, because a
-slice alone gets every other transfer of its master (section 4.2). BF16 to
-FP32 reads 20 cycles. Each of its flits makes two beats, and with a transfer
-every other cycle the beats back up in the slice's output queue (21 cycles
-with the flits back to back). The bench's figure ``rsp_to_axi_cycles`` is
-taken over every format pair, so it reads 20 and is open against its goal of
-16. Giving a lone slice every transfer of its master would take twice the
-merge buffer entries, about 17,000 cells more at the top, and has not been
-done.
+Every FP32-source pair meets the bound, with 15 cycles at most for element
+beats. Multi-beat chunks and scale writes can read a cycle or two above the
+segments, because a slice alone gets every other transfer of its master
+(section 4.2). BF16 to FP32 reads 21 cycles. Each of its flits makes two beats,
+and with a transfer every other cycle the beats back up in the slice's output
+queue. The bench's figure ``rsp_to_axi_cycles`` is taken over every format
+pair, so it is open against its goal of 16. Giving a lone slice every transfer
+of its master would take twice the merge buffer entries, about 17,000 cells
+more at the top, and has not been done.
 
 4 Throughput
 ============
@@ -989,12 +991,14 @@ the NoC port stretches the wait in proportion and is covered in the same way.
 ========
 
 A flit with its error flag set or with a parity error is staged normally and
-marks its chunk in error. The error flag travels with the chunk's row record to
-every write-back transfer of the chunk, and the top records it for the tag when
-the AXI address is accepted. A flit that cannot be matched to a waiting chunk
-is dropped and counted. A chunk that times out is settled in error. An AXI
-write response other than OKAY marks its tag in error. Every error and its
-outcome at the ports is listed in the interface specification, section 8.
+marks its chunk in error. The error flag goes with every write-back transfer
+from the staging row that the error flit, or a missing flit, is staged in, so
+the error flit's own transfer always carries it. The top records the flag for
+the tag when the AXI address is accepted. A flit that cannot be matched to a
+waiting chunk is dropped and counted. A chunk that times out is settled in
+error. An AXI write response other than OKAY marks its tag in error. Every
+error and its outcome at the ports is listed in the interface specification,
+section 8.
 
 9 Clocks and resets
 ===================
@@ -1107,7 +1111,8 @@ by a two-stage synchronizer reset by ``core_rst_n``, and a sticky flip-flop
 records the first lock. The internal core reset is held while
 ``core_rst_n`` is asserted or the PLL has not locked since its release. A loss
 of lock after the first lock sets the sticky status bit ``lock_lost`` and marks
-every descriptor in flight in error. It resets nothing.
+in error every descriptor between leaving the queue and its last write
+response. It resets nothing.
 
 9.5 PLL configuration
 ---------------------
