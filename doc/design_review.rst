@@ -52,7 +52,7 @@ The findings of the first review are listed below.
      - Entries retire when the last flit is staged, drain progress is kept
        per staging row, and the scoreboard has ``WINDOW`` + 4 entries.
      - Slice and top ``workload`` at the default ``WINDOW`` 48 and a round
-       trip of 191 cycles (``flits_per_cycle`` at least 0.98), and the slice
+       trip of 191 cycles (``flits_per_cycle`` at least 0.995), and the slice
        workload at ``WINDOW`` 48 and 224 (``make sim-window``).
    * - DR-3
      - medium

@@ -36,7 +36,7 @@ data or stop the block, and the block does not detect every such case.
        outstanding chunk per grant, the first of them at most 64 cycles after
        the grant, or after the chunk has returned to the link layer if that
        is later. The on-die link layer buffers the returned chunks for the
-       whole window (48 chunks per port at ``WINDOW`` 48), so the grant loop
+       whole window (50 chunks per port at ``WINDOW`` 48), so the grant loop
        does not reach the switch. A slice never has more than 16 grants out
        whose first flit has not arrived.
    * - Link layer and switch
@@ -88,10 +88,11 @@ data or stop the block, and the block does not detect every such case.
 ===================
 
 Each link port takes one response flit per cycle, and its slice keeps up to
-48 requests outstanding. At a round trip of 191 cycles (4 x 48 - 1), from a
-request at the pins to the last flit of its chunk, the slice workload
-sustains 0.990 flit per cycle and the top workload 0.980 per port. A longer
-round trip lowers the rate in proportion. Two slices together fill their AXI
+50 requests outstanding (48 while the round trip stays below 192 cycles). At
+a round trip of 191 cycles (4 x 48 - 1), from a request at the pins to the
+last flit of its chunk, the slice workload sustains 0.999 flit per cycle and
+the top workload 1.000 per port (commit 554f396). A longer round trip lowers
+the rate in proportion. Two slices together fill their AXI
 master at one transfer per cycle, and a slice alone gets every other transfer.
 In the top testbench the element beats of FP32 sums reach the AXI pins at most
 15 cycles after their earliest flit at the link pins, without contention. The
@@ -161,7 +162,10 @@ inside corner. Its hook-up is listed below.
        to every flip-flop and SRAM.
    * - ``lock``
      - Asynchronous. Synchronized in the core domain. The core is held in
-       reset until the first lock after ``core_rst_n`` is released.
+       reset after ``core_rst_n`` is released until the applied configuration
+       is final and the lock has then been high for 256 core cycles. The PLL
+       must lower its lock within 25 reference periods of a change at
+       ``cfg`` or ``bypass`` if the change takes it out of lock.
    * - ``cfg[11:0]``, ``bypass``
      - From the applied copy of the ring register ``PLL_CFG``, which changes
        only while ``core_rst_n`` is asserted. Static otherwise and untimed.

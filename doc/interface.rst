@@ -645,7 +645,9 @@ The slice sends a load-reduce request as a one-cycle ``lnk_req_valid`` with
 
 Requests are at least four cycles apart. A request is outstanding from the
 cycle it leaves the slice until the last flit of its chunk has reached the
-slice, and a slice has at most ``WINDOW`` (48) requests outstanding. The entry
+slice, and a slice has at most ``WINDOW`` + 2 (50) requests outstanding. While
+the round trip from a request to its last flit stays below 4 x ``WINDOW``
+(192) cycles, at most ``WINDOW`` are outstanding. The entry
 field is below ``WINDOW`` + 4, and the generation bit of an entry changes at
 every new request on that entry.
 
@@ -710,7 +712,9 @@ before the entry of its tag is allocated twice more.
 valid and credit output of the port is low, and every flit and credit pulse
 at the port is ignored. The switch sends no credit and no flit before
 ``lnk_active`` rises. ``lnk_active`` rises in the same cycle at every port,
-after the core reset ends and the PLL has locked.
+after ``core_rst_n`` has been released and seen in the ring domain, and the PLL's
+lock has then been high for 256 core cycles: 8 to 16 ns and about 265 core
+cycles after the release.
 
 5 AXI write masters
 ===================

@@ -78,7 +78,7 @@ descriptor tag and formats to the chunk-state SRAM at the entry's address, and
 sends one load-reduce request on its link port. The request carries the
 chunk's source address, the tag (entry index and generation bit) and the source
 format. A request spends one request credit from the switch. The walker sends
-at most one request every four cycles and keeps at most ``WINDOW`` chunks
+at most one request every four cycles and keeps at most ``WINDOW`` + 2 chunks
 outstanding (section 4.1).
 
 2.3 Responses and grants
@@ -452,19 +452,30 @@ that brings the slice nearest the estimate of 35,000 cells (section 11.1).
 
 A chunk counts against the window from the cycle its request leaves the
 slice's output register until its last flit, or its timeout token, is looked
-up (c2). The walker issues while fewer than ``WINDOW`` chunks count, so the
-switch never holds more than ``WINDOW`` requests of one slice. A count in
+up (c2). At the top that span is the round trip at the pins plus six cycles
+(the link registers, the slice input register and the lookup), so the walker
+issues while fewer than ``WINDOW`` + 2 chunks count. The switch therefore
+holds at most ``WINDOW`` + 2 requests of one slice, and at one request per four
+cycles no more than ``WINDOW`` while the round trip stays below 4 x
+``WINDOW``. A count in
 flits (four per request, one less per flit looked up) was tried and rejected.
 With interleaved flits a part-delivered chunk then counts as one to three
 flits, and the switch was seen to hold 49 whole requests at ``WINDOW`` 48. A
 chunk counted whole has at most four flits left, so the chunk count also bounds
 the flits in flight.
 
-The count covers the round trip and the few register stages between the
-slice's output register, the pins and the lookup. The workload runs at *T* =
-4 x ``WINDOW`` - 1 = 191 cycles, measured at the ports from a request to the
-last flit of its chunk, with a random grant-to-first-flit delay of 0 to 32
-cycles. The rates measured in the workload runs are listed below.
+The walker issues in any cycle that the gap of four cycles, the credits, the
+window, the grant rows and the format barrier allow. Its request word passes
+through two registers to the pins, and the valid bit follows two cycles after
+the issue, so a change of the offered entry just before an issue cannot make
+it slip. An issue shares its cycle with an intake event in the grant control
+unless it widens the grants (section 6), because at full rate every slipped
+issue is a request slot lost for good.
+
+The workload runs at *T* = 4 x ``WINDOW`` - 1 = 191 cycles, measured at the
+ports from a request to the last flit of its chunk, with a random
+grant-to-first-flit delay of 0 to 32 cycles. The rates measured in the
+workload runs at commit 554f396 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -477,19 +488,19 @@ cycles. The rates measured in the workload runs are listed below.
    * - slice
      - 48
      - 191
-     - 0.990
+     - 0.999
    * - slice
      - 224
      - 895
-     - 0.998
+     - 1.000
    * - top (eight slices)
      - 48
      - 191
-     - 0.980
+     - 1.000
 
 An entry is held while it is counted and, after a timeout, while it is
 quarantined (section 7). The scoreboard has ``WINDOW`` + 4 entries, so up to
-four quarantined entries stand aside without narrowing the window.
+two quarantined entries stand aside without narrowing the window.
 
 4.2 Drain rate
 --------------
@@ -883,8 +894,8 @@ The counts change by the rules listed below.
      - Rule
    * - Grant
      - Sent when *G* < 16, *G* is below the sum of unstarted, free_rows >=
-       *W*, and no wider chunk waits for rows (below). Then free_rows falls by
-       *W* and *G* rises by 1.
+       *W*, no wider chunk waits for rows (below) and no timeout is due
+       (section 7). Then free_rows falls by *W* and *G* rises by 1.
    * - Wider chunk waiting
      - While the walker's next chunk has a class *R* > *W* and free_rows <
        (*R* - *W*) x *G*, no grant is sent, so that first flits return the
@@ -909,9 +920,10 @@ The counts change by the rules listed below.
        return in a cycle. Row *b* of an FP32 to MXFP8 chunk, which holds only
        parked flits, returns with row *a*.
 
-The grant control takes one accounting event per cycle. An intake event (a
-first flit, a late flit or a timeout) comes first, then the walker's issue,
-then a grant, so an issue or a grant can slip one cycle behind a first flit.
+The grant control takes an intake event (a first flit, a late flit or a
+timeout) and the walker's issue in the same cycle, unless the issue widens the
+grants before or after the event, in which case the issue waits a cycle. A
+grant is sent only in a cycle with neither.
 Rows given back are credited to free_rows one cycle late, which only delays
 their use.
 
@@ -931,19 +943,23 @@ rows that unused grants hold.
 A global tick comes every 1,024 cycles. Each waiting entry has a 2-bit age,
 cleared when the entry is allocated and again in the cycle its request leaves
 on the link. A chunk that has started ages at every tick. A chunk that has not
-started ages only at ticks at which the slice is not holding grants back for
-lack of drained rows, which is when one of the following holds (sampled in
-the cycle before the tick):
+started ages at every tick except one at which the slice holds a grant back
+for lack of drained rows, that is, when all of the following hold in the cycle
+before the tick:
 
-* every unstarted chunk holds a grant (*G* at least the sum of unstarted);
-* *G* is at the limit of 16 and free_rows >= *W*;
-* all 64 rows are in the free-row FIFO.
+* *G* is below the limit of 16;
+* *G* is below the sum of unstarted;
+* free_rows < *W*, or a wider chunk waits for rows (section 6).
 
 At age 3 the entry times out, 2,048 to 3,072 cycles after its request left
 the slice when every tick counts, and later when a chunk waited for rows. The
 timeout unit settles one entry at a time, and only in cycles with no flit in
-the slice input register, so under a continuous flit stream a timeout waits
-for a gap. It first passes a token through the scoreboard lookup (c1), which
+the slice input register. The switch sends no flit without a grant, so the
+slice makes those cycles: no grant is sent while the timeout unit waits for
+one, nor in the last 128 cycles before a tick at which a waiting entry will
+reach age 3. A stream of one flit per cycle then runs dry before the tick,
+once the switch has used the grants it holds, and the token goes in at once.
+The first step passes a token through the scoreboard lookup (c1), which
 quarantines the entry and returns its flit mask, rows and chunk state. The
 chunk is then settled as follows.
 
@@ -978,6 +994,14 @@ reset, and are known limits of the design. One is a first flit with a
 corrupted tag, which is dropped. The other is a granted chunk whose flits are
 all lost or later than the partner's bound, which the partner rules exclude
 (interface specification, section 4.4).
+
+The partner's bound leaves out cycles in which the link layer holds a returned
+chunk of the slice and no unused grant, while the slice leaves out whole ticks,
+and only those at which it holds a grant back for rows. A wait shorter than a
+tick, or one in which the switch spends every grant on other chunks, is
+therefore left out by the partner and not by the slice. A flit late by that
+much can arrive after its entry has been freed, and is dropped only while the
+entry has not been allocated twice since. This is a known limit.
 
 The aging rule for unstarted chunks matters for the formats that drain at the
 masters' rate. BF16 to FP32 drains one chunk per 16 cycles, so the last chunks
@@ -1107,9 +1131,14 @@ sides.
 --------
 
 The PLL's lock output is asynchronous. It is synchronized in the core domain
-by a two-stage synchronizer reset by ``core_rst_n``, and a sticky flip-flop
-records the first lock. The internal core reset is held while
-``core_rst_n`` is asserted or the PLL has not locked since its release. A loss
+by a two-stage synchronizer reset by ``core_rst_n``. The internal core reset
+is held while ``core_rst_n`` is asserted, then until the release has reached
+the ring domain, where the applied PLL configuration stops loading (section
+9.5), and has come back through a two-stage synchronizer, and then until the
+lock has been high for 256 consecutive core cycles. A sticky flip-flop records
+that first lock. The 256 cycles keep the core in reset while a PLL given a new
+setting still shows the lock of the old one, and cover a PLL whose lock output
+falls up to 25 reference periods after the change. A loss
 of lock after the first lock sets the sticky status bit ``lock_lost`` and marks
 in error every descriptor between leaving the queue and its last write
 response. It resets nothing.
@@ -1120,8 +1149,10 @@ response. It resets nothing.
 The ring register ``PLL_CFG`` holds the PLL's 12-bit configuration and its
 bypass select. The PLL pins are driven from an applied copy, flip-flops in the
 ring domain that load from ``PLL_CFG`` in every ring cycle while
-``core_rst_n``, synchronized into the ring domain, is asserted. At all other
-times the copy holds. A ring write to ``PLL_CFG`` while the core runs changes
+``core_rst_n``, synchronized into the ring domain, is asserted, the last time
+at the ring edge at which that release reaches the ring domain. The core
+leaves reset only after that edge (section 9.4), so the PLL pins never change
+while the core runs. At all other times the copy holds. A ring write to ``PLL_CFG`` while the core runs changes
 the register but not the PLL, and takes effect at the next core reset. A ring
 reset alone leaves the copy unchanged. The copy has no reset and is kept out
 of the scan chains.
@@ -1403,7 +1434,7 @@ listed below.
        measured at the ports from a request to the last flit of its chunk,
        with a grant-to-first-flit delay of 0 to 32 cycles and an
        always-ready AXI side. Prints ``FIGURE flits_per_cycle`` (goal at
-       least 0.98). At the top it then sends one chunk per slice of every
+       least 0.995). At the top it then sends one chunk per slice of every
        format pair, the slices 48 cycles apart, and prints ``FIGURE
        rsp_to_axi_cycles`` (goal at most 16), the worst over the format
        pairs, counted from the earliest flit of each beat. Activity for
