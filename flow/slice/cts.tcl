@@ -37,6 +37,18 @@ foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
 
+# An output register's own inverter, kept from repair with the port, would
+# stay at the synthesized x1 and reach the pin with an 80 ps slew, so a weak
+# driver is given x4 of its own threshold first.
+proc strengthen_driver {inst} {
+    if {![regexp {^(INV|BUF)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> kind size fast vt]} return
+    if {$size >= 4} return
+    set master [[ord::get_db] findMaster ${kind}x4${fast}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} { set master [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$vt] }
+    if {$master eq "NULL"} { error "strengthen_driver: no x4 for [[$inst getMaster] getName]" }
+    $inst swapMaster $master
+}
+
 set port_master [[ord::get_db] findMaster $port_buffer]
 set added 0
 foreach bterm [$block getBTerms] {
@@ -48,7 +60,10 @@ foreach bterm [$block getBTerms] {
     if {![llength $cells]} continue
     if {[lsearch -glob [lmap inst $cells { [$inst getMaster] getType }] CORE_TIE*] >= 0} continue
     if {![llength [lmap inst $cells { if {[is_buffer $inst]} continue; set inst }]]} {
-        foreach inst $cells { $inst setDoNotTouch 1 }
+        foreach inst $cells {
+            if {$output} { strengthen_driver $inst }
+            $inst setDoNotTouch 1
+        }
         continue
     }
 

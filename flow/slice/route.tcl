@@ -60,6 +60,14 @@ puts "route: router violations [route_closing_pass]"
 write_db $build/4_3_detailed.odb
 
 # ------------------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------------------
+# Repair on global routes was taken back on the output registers' inverters,
+# which missed their budgets by 10 to 15 ps; on extracted wires they are sized.
+repair_on_routes $platform/rcx_patterns.rules $hold_margin 15 $route_top_layer
+puts "route: router violations [route_closing_pass]"
+
+# ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
 # The kit's LEF has no antenna rules, so this finds nothing on ASAP7 as it
