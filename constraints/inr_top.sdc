@@ -254,6 +254,14 @@ if {$mode eq "shift"} {
     set_max_delay 5000 -ignore_clock_latency -from [get_clocks scan_clk_ring] -to $ring_syncs
     set_false_path -hold -from [get_clocks scan_clk_ring] -to $ring_syncs
 
+    # The core reset's release, as the ring domain sees it, enters a two-flop synchronizer in
+    # the core as well. Its source is the last stage of the ring's reset synchronizer, which is
+    # in no chain and, with core_rst_n held inactive through shift, holds 1, so it never
+    # launches an edge in this mode; the wire is bounded as above and hold is left out.
+    set release_sync [get_pins {u_reset.u_cfg_final_sync.meta_q*/D}]
+    set_max_delay 5000 -ignore_clock_latency -from [get_clocks scan_clk_ring] -to $release_sync
+    set_false_path -hold -from [get_clocks scan_clk_ring] -to $release_sync
+
     # -------- Asynchronous lock --------
     # As in the functional mode, bounded to one scan period.
     set_max_delay 5000 -ignore_clock_latency -from [get_pins $pll/lock]
