@@ -114,3 +114,6 @@ top_signoff_13,inr_top,signoff,,,,,,,,d697d2d,--only constrained -j 1 on top rou
 top_route_13,inr_top,closing,-43.0,-4502,6.6,,359,,196968,37f2de8,closing stage with 8 ps hold margin on top route 12's database (fresh checkout); flat func -67.8 hold -28.9
 top_signoff_14,inr_top,signoff,-63.6,,-4.7,,,,,37f2de8,--only slack -j 1 on top route 13: setup -63.6 SS 403 ends; hold -4.7 FF 7 ends func and shift
 top_signoff_15,inr_top,signoff,,,,,,,,d697d2d,--only lvs -j 1 on top route 12: ended by the kernel at about 45 GB after 16 min (exit 137); tool: row stays
+slice_route_5a,inr_slice,route,-42.1,-1213,5.0,,0,,93525,554f396,build s5a: output registers left on the far edge from their pins; 150 output ends fail
+slice_route_5,inr_slice,route,2.2,0,8.7,,0,21494,92113,d5a71bd,build s5: output registers at their pins; x4 port drivers; repair on routed wires; utilization 63.7%
+top_trial_24,inr_top,closing,-55.1,-3687,0.8,,375,,195140,554f396,new RTL on the former slice views: shift hold -153.2 ps on the new release synchronizer (SDC fixed in de7387b)
