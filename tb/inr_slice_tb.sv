@@ -287,6 +287,9 @@ module inr_slice_tb;
   end
 
   // -------- Flit rate --------
+  localparam real RATE_GOAL   = 0.995;
+  localparam int  RATE_CHUNKS = 1000;
+
   longint rate_from    = -1;
   longint rate_to      = -1;
   int     rate_flits   = 0;
@@ -425,6 +428,45 @@ module inr_slice_tb;
     wait_quiet();
     $display("round trip, request to last flit: %0d to %0d cycles", round_trip_low, round_trip_high);
     $display("FIGURE flits_per_cycle %0.4f", real'(rate_flits) / real'(rate_to - rate_from));
+    check_rate(4 * WINDOW - 1);
+
+    // Shorter round trips, even ones included
+    foreach (short_trips[n])
+      measure_rate(short_trips[n]);
+  endtask
+
+  int short_trips [3] = '{40, 50, 74};
+
+  function automatic void check_rate(int round_trip);
+    real rate;
+    rate = real'(rate_flits) / real'(rate_to - rate_from);
+    if (rate < RATE_GOAL)
+      fail($sformatf("%0.4f flits per cycle at a round trip of %0d cycles, goal %0.3f", rate, round_trip, RATE_GOAL));
+  endfunction
+
+  // One descriptor of FP32 to E4M3, rated over the middle three fifths of
+  // its stream at one chunk per four cycles
+  task automatic measure_rate(int round_trip);
+    int     id;
+    int     requests;
+    longint first;
+    round_trip_min  = round_trip;
+    round_trip_max  = round_trip;
+    round_trip_low  = -1;
+    round_trip_high = -1;
+    requests        = switch_requests;
+    id = make_desc(SRC_FP32, DST_E4M3, 8 * RATE_CHUNKS, PATTERN_MIXED);
+    queue_desc(id);
+    while (switch_requests == requests)
+      @(posedge clk);
+    first      = cycle;
+    rate_flits = 0;
+    rate_from  = first + 4 * RATE_CHUNKS / 5 + round_trip;
+    rate_to    = first + 16 * RATE_CHUNKS / 5;
+    wait_quiet();
+    $display("round trip %0d to %0d cycles: %0.4f flits per cycle", round_trip_low, round_trip_high,
+             real'(rate_flits) / real'(rate_to - rate_from));
+    check_rate(round_trip);
   endtask
 
   task automatic test_mx();
@@ -729,7 +771,7 @@ module inr_slice_tb;
 
     case (test_name)
       "formats":      begin cycle_limit = 40000;  test_formats();      end
-      "workload":     begin cycle_limit = 20000;  test_workload();     end
+      "workload":     begin cycle_limit = 40000;  test_workload();     end
       "mx":           begin cycle_limit = 30000;  test_mx();           end
       "order":        begin cycle_limit = 30000;  test_order();        end
       "addr48":       begin cycle_limit = 30000;  test_addr48();       end
