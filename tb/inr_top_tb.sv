@@ -495,6 +495,9 @@ module inr_top_tb;
   end
 
   // -------- Flit rate --------
+  localparam real RATE_GOAL   = 0.995;
+  localparam int  RATE_CHUNKS = 500;
+
   longint rate_from  = -1;
   longint rate_to    = -1;
   int     rate_flits = 0;
@@ -619,6 +622,11 @@ module inr_top_tb;
     wait_quiet();
     $display("round trip, request to last flit: %0d to %0d cycles", round_trip_low, round_trip_high);
     $display("FIGURE flits_per_cycle %0.4f", real'(rate_flits) / real'(8 * (rate_to - rate_from)));
+    check_rate(4 * WINDOW - 1);
+
+    // Shorter round trips, even ones included
+    foreach (short_trips[n])
+      measure_rate(short_trips[n]);
 
     // Latency of every format, with the slices' answers spread in time so
     // that no two slices meet at a master. Widening results leave the slice
@@ -654,6 +662,41 @@ module inr_top_tb;
     end
     $display("link-to-AXI latency %s %0d cycles with flits back to back", "bf16->fp32", back_to_back);
     $display("FIGURE rsp_to_axi_cycles %0d", worst);
+  endtask
+
+  int short_trips [3] = '{40, 50, 74};
+
+  function automatic void check_rate(int round_trip);
+    real rate;
+    rate = real'(rate_flits) / real'(8 * (rate_to - rate_from));
+    if (rate < RATE_GOAL)
+      fail($sformatf("%0.4f flits per cycle per port at a round trip of %0d cycles, goal %0.3f", rate, round_trip,
+                     RATE_GOAL));
+  endfunction
+
+  // One descriptor of FP32 to E4M3, rated over the middle three fifths of
+  // its stream at one chunk per four cycles on every port
+  task automatic measure_rate(int round_trip);
+    int     id;
+    int     requests;
+    longint first;
+    round_trip_min  = round_trip;
+    round_trip_max  = round_trip;
+    round_trip_low  = -1;
+    round_trip_high = -1;
+    requests        = switch0_requests;
+    id = make_desc(SRC_FP32, DST_E4M3, 8 * RATE_CHUNKS, PATTERN_MIXED);
+    queue_desc(id);
+    while (switch0_requests == requests)
+      @(posedge clk);
+    first      = cycle;
+    rate_flits = 0;
+    rate_from  = first + 4 * RATE_CHUNKS / 5 + round_trip;
+    rate_to    = first + 16 * RATE_CHUNKS / 5;
+    wait_quiet();
+    $display("round trip %0d to %0d cycles: %0.4f flits per cycle per port", round_trip_low, round_trip_high,
+             real'(rate_flits) / real'(8 * (rate_to - rate_from)));
+    check_rate(round_trip);
   endtask
 
   task automatic test_mx();
@@ -1133,7 +1176,7 @@ module inr_top_tb;
 
     case (test_name)
       "formats":    begin cycle_limit = 40000; test_formats();    end
-      "workload":   begin cycle_limit = 20000; test_workload();   end
+      "workload":   begin cycle_limit = 40000; test_workload();   end
       "mx":         begin cycle_limit = 30000; test_mx();         end
       "order":      begin cycle_limit = 30000; test_order();      end
       "addr48":     begin cycle_limit = 30000; test_addr48();     end
