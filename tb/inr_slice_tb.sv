@@ -255,6 +255,16 @@ module inr_slice_tb;
     end
   end
 
+  // -------- Timeout bound --------
+  // A watched chunk must time out within 3,072 cycles of its request at the
+  // pins, with 16 more for the settling path. Timeouts are paired with the
+  // watched chunks in request order, which holds while those are far apart.
+  localparam int TIMEOUT_BOUND = 3072 + 16;
+
+  bit     bound_watch [longint];
+  longint bound_requests [$];
+  bit     bound_overdue = 0;
+
   // -------- Events and reset checks --------
   always @(posedge clk) begin
     if (evt_drop && rst_n)
@@ -264,12 +274,26 @@ module inr_slice_tb;
       last_timeout = cycle;
       if (timeout_stall > 0)
         stall_until = cycle + timeout_stall;
+      if (bound_requests.size() != 0) begin
+        $display("lost chunk requested at cycle %0d timed out %0d cycles later", bound_requests[0],
+                 cycle - bound_requests[0]);
+        void'(bound_requests.pop_front());
+        bound_overdue = 0;
+      end
     end
     if (evt_error && rst_n)
       error_events++;
     if (reset_check && (wb_valid || lnk_req_valid || lnk_rsp_credit || lnk_active || evt_drop ||
                         evt_timeout || evt_error))
       fail("an output is active during reset");
+
+    if (lnk_req_valid && rst_n && bound_watch.exists(longint'(lnk_req_data[39:0])))
+      bound_requests.push_back(cycle);
+    if (bound_requests.size() != 0 && !bound_overdue && cycle - bound_requests[0] > TIMEOUT_BOUND) begin
+      fail($sformatf("lost chunk requested at cycle %0d has not timed out after %0d cycles", bound_requests[0],
+                     TIMEOUT_BOUND));
+      bound_overdue = 1;
+    end
   end
 
   // -------- Watchdog --------
@@ -635,6 +659,55 @@ module inr_slice_tb;
       queue_desc(id);
     end
     wait_quiet();
+    steady_loss();
+  endtask
+
+  // Chunks lost in a stream that never pauses. FP32 to BF16 takes one
+  // staging row per chunk and drains faster than the link, so no grant is
+  // held back for rows and every lost chunk must time out within the bound.
+  task automatic steady_loss();
+    int id;
+
+    // Fixed partner timing, one chunk at a time. A round trip of 55 puts
+    // the first flit at the pins 52 cycles after the request.
+    start_reset(8);
+    junk_permille     = 0;
+    ready_percent     = 100;
+    credit_depth      = 255;
+    credit_return_min = 2;
+    credit_return     = 2;
+    round_trip_min    = 55;
+    round_trip_max    = 55;
+    grant_delay_min   = 3;
+    grant_delay_max   = 3;
+    flit_policy       = FLITS_IN_ORDER;
+    pick_policy       = PICK_OLDEST;
+    interleave        = 1;
+    id = make_desc(SRC_FP32, DST_BF16, 16000, PATTERN_MIXED);
+    fault(id, 37, 4'b1111, 4'd0, 4'd0, 0, 0);
+    bound_watch[own_chunk(id, 37)] = 1;
+    queue_desc(id);
+    wait_quiet();
+
+    // Random latencies and interleaved chunks
+    credit_return_min = 1;
+    credit_return     = 4;
+    round_trip_min    = 20;
+    round_trip_max    = 200;
+    grant_delay_min   = 0;
+    grant_delay_max   = 8;
+    flit_policy       = FLITS_RANDOM;
+    pick_policy       = PICK_RANDOM;
+    interleave        = 4;
+    id = make_desc(SRC_FP32, DST_BF16, 24000, PATTERN_MIXED);
+    for (int n = 20; n < 2100; n += 400) begin
+      fault(id, n, 4'b1111, 4'd0, 4'd0, 0, 0);
+      bound_watch[own_chunk(id, n)] = 1;
+    end
+    queue_desc(id);
+    wait_quiet();
+    if (bound_requests.size() != 0)
+      fail($sformatf("%0d lost chunks never timed out", bound_requests.size()));
   endtask
 
   // Chunks lost for good keep their entries quarantined until the ticks
@@ -777,7 +850,7 @@ module inr_slice_tb;
       "addr48":       begin cycle_limit = 30000;  test_addr48();       end
       "alternate":    begin cycle_limit = 40000;  test_alternate();    end
       "reset":        begin cycle_limit = 30000;  test_reset();        end
-      "errors":       begin cycle_limit = 30000;  test_errors();       end
+      "errors":       begin cycle_limit = 60000;  test_errors();       end
       "quarantine":   begin cycle_limit = 50000;  test_quarantine();   end
       "credits":      begin cycle_limit = 40000;  test_credits();      end
       "backpressure": begin cycle_limit = 40000;  test_backpressure(); end

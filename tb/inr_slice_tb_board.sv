@@ -15,22 +15,24 @@ package inr_slice_tb_board;
   localparam int FLITS_RANDOM   = 1;
   localparam int FLITS_ROUNDS   = 2;
 
-  int unsigned seed            = 1;
-  int          window          = 48;
-  int          round_trip_min  = 40;
-  int          round_trip_max  = 200;
-  int          grant_delay_max = 64;
-  int          credit_depth    = 16;
-  int          credit_delay    = 0;
-  int          credit_return   = 8;
-  int          pick_policy     = PICK_RANDOM;
-  int          flit_policy     = FLITS_RANDOM;
-  int          interleave      = 4;
-  int          batch_max       = 16;
-  int          junk_permille   = 0;
-  int          port_stagger    = 0;
-  int          flit_spacing    = 1;
-  int          trace_port      = -1;
+  int unsigned seed              = 1;
+  int          window            = 48;
+  int          round_trip_min    = 40;
+  int          round_trip_max    = 200;
+  int          grant_delay_min   = 0;
+  int          grant_delay_max   = 64;
+  int          credit_depth      = 16;
+  int          credit_delay      = 0;
+  int          credit_return_min = 1;
+  int          credit_return     = 8;
+  int          pick_policy       = PICK_RANDOM;
+  int          flit_policy       = FLITS_RANDOM;
+  int          interleave        = 4;
+  int          batch_max         = 16;
+  int          junk_permille     = 0;
+  int          port_stagger      = 0;
+  int          flit_spacing      = 1;
+  int          trace_port        = -1;
 
   // -------- Entry order --------
   // While entry_order_left is above zero, each request must carry entry

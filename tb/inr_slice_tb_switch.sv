@@ -165,7 +165,7 @@ module inr_slice_tb_switch (
     c.tag           = lnk_req_data[48:40];
     c.request_cycle = cycle;
     chunks[key]     = c;
-    credit_due.push_back(cycle + urand(1, credit_return));
+    credit_due.push_back(cycle + urand(credit_return_min, credit_return));
 
     if (c.lost == 4'hF) begin
       if (c.late > 0) begin
@@ -489,7 +489,7 @@ module inr_slice_tb_switch (
         grants_seen++;
         if (grants_seen > requests)
           fail($sformatf("link %0d: %0d grants for %0d requests", port, grants_seen, requests));
-        grant_at.push_back(cycle + urand(0, grant_delay_max));
+        grant_at.push_back(cycle + urand(grant_delay_min, grant_delay_max));
         if (trace_port == int'(port))
           $display("%0d: link %0d grant %0d", cycle, port, grants_seen);
       end
