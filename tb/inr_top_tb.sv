@@ -457,13 +457,39 @@ module inr_top_tb;
   endfunction
 
   // -------- Core clock period --------
-  realtime last_edge = 0;
-  bit      clock_check = 0;
+  // With period_watch set, the period must hold from the rise of
+  // lnk_active until core_rst_n falls, because the PLL pins may change only
+  // while the core is in reset.
+  realtime last_edge     = 0;
+  bit      clock_check   = 0;
+  bit      period_watch  = 0;
+  realtime core_period   = 0;
+  realtime active_period = 0;
+  bit      period_moved  = 0;
+  realtime release_time  = 0;
+  string   trial_name    = "";
+
+  always @(posedge core_rst_n)
+    release_time = $realtime;
 
   always @(posedge clk) begin
-    if (clock_check && last_edge > 0 &&
-        ($realtime - last_edge > 0.505 * ref_ns / 5.0 || $realtime - last_edge < 0.495 * ref_ns / 5.0))
-      fail($sformatf("core clock period %0.4f ns, reference %0.4f ns", $realtime - last_edge, ref_ns));
+    realtime period;
+    period      = $realtime - last_edge;
+    core_period = period;
+    if (clock_check && last_edge > 0 && (period > 0.505 * ref_ns / 5.0 || period < 0.495 * ref_ns / 5.0))
+      fail($sformatf("core clock period %0.4f ns, reference %0.4f ns", period, ref_ns));
+    if (period_watch && core_rst_n && active_pins == 8'hFF) begin
+      if (active_period == 0) begin
+        active_period = period;
+      end else if (!period_moved && (period > 1.005 * active_period || period < 0.995 * active_period)) begin
+        fail($sformatf("%s: fwd_clk_desc period changed from %0.3f to %0.3f ns %0.1f ns after the release",
+                       trial_name, active_period, period, $realtime - release_time));
+        period_moved = 1;
+      end
+    end else begin
+      active_period = 0;
+      period_moved  = 0;
+    end
     last_edge = $realtime;
   end
 
@@ -898,6 +924,10 @@ module inr_top_tb;
       core_reset(20);
       wait_active();
     end
+
+    // PLL configuration written near a release
+    pll_near_release();
+
     round_trip_min = 20;
     round_trip_max = 300;
     for (int n = 0; n < 4; n++) begin
@@ -905,6 +935,87 @@ module inr_top_tb;
       queue_desc(id);
     end
     wait_quiet();
+  endtask
+
+  bit links_dropped = 0;
+
+  always @(active_pins)
+    if (active_pins == 8'h00)
+      links_dropped = 1;
+
+  task automatic wait_links_up(realtime release_at, string what);
+    while (!(links_dropped && active_pins == 8'hFF) && $realtime < release_at + 2000.0)
+      #1;
+    if (!(links_dropped && active_pins == 8'hFF))
+      fail($sformatf("%s: lnk_active not high 2 us after the release", what));
+  endtask
+
+  // A ring write of PLL_CFG with bypass set, taken at ring edge write_edge
+  // counted from the release (-1 is the last edge before it, +1 the first
+  // after it). The release falls phase ns after ring edge 8 of the trial,
+  // and shift moves the trial against the reference clock.
+  task automatic pll_write_near_release(int hold, int write_edge, real phase, int shift);
+    realtime     start;
+    realtime     release_at;
+    logic [31:0] status;
+    bit          bypass_shown;
+    trial_name = $sformatf("PLL_CFG 0x10A0 at ring edge %s%0d, release %0.1f ns past an edge after %0d ring cycles",
+                           (write_edge > 0) ? "+" : "-", (write_edge > 0) ? write_edge : -write_edge, phase, hold);
+    repeat (shift) @(posedge ring_clk);
+    @(posedge ring_clk);
+    start      = $realtime;
+    release_at = start + 64.0 + phase;
+    fork
+      begin
+        #(release_at - 8.0 * hold - start);
+        links_dropped = 0;
+        core_rst_n    = 1'b0;
+        #(8.0 * hold);
+        core_rst_n    = 1'b1;
+      end
+      begin
+        repeat ((write_edge < 0) ? 8 + write_edge : 7 + write_edge) @(posedge ring_clk);
+        ring.write(8'h01, 32'h0000_10A0);
+      end
+    join
+    wait_links_up(release_at, trial_name);
+
+    // STATUS against the clock
+    repeat (8) @(posedge ring_clk);
+    ring.read(8'h02, status);
+    bypass_shown = core_period > 0.5 * ref_ns;
+    if (status[16:4] != {bypass_shown, 12'h0A0})
+      fail($sformatf("%s: STATUS reads %h with the core clock at %0.3f ns", trial_name, status, core_period));
+
+    // Back to the PLL
+    ring.write(8'h01, 32'h0000_00A0);
+    @(negedge ring_clk);
+    links_dropped = 0;
+    core_rst_n    = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    core_rst_n = 1'b1;
+    release_at = $realtime;
+    wait_links_up(release_at, "core reset after PLL_CFG 0x0A0");
+  endtask
+
+  task automatic pll_near_release();
+    int hold_cycles [2] = '{2, 6};
+    int write_edges [4] = '{-3, -2, -1, 1};
+    int trial;
+    clock_check  = 0;
+    period_watch = 1;
+    trial        = 0;
+    foreach (hold_cycles[h])
+      foreach (write_edges[w])
+        for (int p = 0; p < 3; p++) begin
+          pll_write_near_release(hold_cycles[h], write_edges[w], 0.9 + 2.3 * p, trial % 4);
+          trial++;
+        end
+    period_watch = 0;
+    wait_cycles(20);
+    clock_check = 1;
+    wait_cycles(200);
+    expect_register(8'h02, 32'h0001_FFF4, 32'h0000_0A04, "PLL restored");
   endtask
 
   task automatic test_ring_reset();
@@ -1181,7 +1292,7 @@ module inr_top_tb;
       "order":      begin cycle_limit = 30000; test_order();      end
       "addr48":     begin cycle_limit = 30000; test_addr48();     end
       "alternate":  begin cycle_limit = 40000; test_alternate();  end
-      "core_reset": begin cycle_limit = 30000; test_core_reset(); end
+      "core_reset": begin cycle_limit = 60000; test_core_reset(); end
       "ring_reset": begin cycle_limit = 30000; test_ring_reset(); end
       "errors":     begin cycle_limit = 30000; test_errors();     end
       "quarantine": begin cycle_limit = 30000; test_quarantine(); end
