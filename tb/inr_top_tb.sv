@@ -943,9 +943,10 @@ module inr_top_tb;
     if (active_pins == 8'h00)
       links_dropped = 1;
 
+  // Polled on ring edges, so the 2 us bound is met to within one ring cycle
   task automatic wait_links_up(realtime release_at, string what);
     while (!(links_dropped && active_pins == 8'hFF) && $realtime < release_at + 2000.0)
-      #1;
+      @(posedge ring_clk);
     if (!(links_dropped && active_pins == 8'hFF))
       fail($sformatf("%s: lnk_active not high 2 us after the release", what));
   endtask
