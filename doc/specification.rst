@@ -1434,7 +1434,9 @@ listed below.
        measured at the ports from a request to the last flit of its chunk,
        with a grant-to-first-flit delay of 0 to 32 cycles and an
        always-ready AXI side. Prints ``FIGURE flits_per_cycle`` (goal at
-       least 0.995). At the top it then sends one chunk per slice of every
+       least 0.995, and below it the run fails). One FP32 to E4M3 descriptor
+       at round trips of 40, 50 and 74 cycles must reach 0.995 too, over the
+       middle three fifths of its stream. At the top it then sends one chunk per slice of every
        format pair, the slices 48 cycles apart, and prints ``FIGURE
        rsp_to_axi_cycles`` (goal at most 16), the worst over the format
        pairs, counted from the earliest flit of each beat. Activity for
@@ -1463,7 +1465,12 @@ listed below.
      - Core reset alone in mid-traffic, a descriptor offered during it,
        an access in the first cycle after release, and a loss of lock in
        mid-traffic. Descriptors of 2^17 chunks cut short by core resets at
-       eight cycle offsets, after which every link must see a request.
+       eight cycle offsets, after which every link must see a request. Then
+       24 ``PLL_CFG`` writes of bypass near a release, at the third, second
+       or last ring edge before it or the first after it, after resets of two
+       and six ring cycles and at three release phases: the period at
+       ``fwd_clk_desc`` must not change while ``lnk_active`` is high, and
+       ``STATUS`` must show the configuration that the clock shows.
    * - ``ring_reset``
      - top
      - Ring reset alone in mid-traffic, core unaffected and PLL pins
@@ -1475,7 +1482,11 @@ listed below.
        and flits with an unknown entry or a stale generation. At the top also
        AXI error responses, a zero-length descriptor and the counters.
        ``evt_error`` pulses (and at the top ``CHUNK_ERRORS``) must equal the
-       chunks with an error flit plus the chunks that timed out.
+       chunks with an error flit plus the chunks that timed out. The slice
+       run ends with lost chunks amid a stream of one flit per cycle, once
+       with fixed partner delays and once with random round trips of 20 to
+       200 cycles and four chunks interleaved: each must time out within
+       3,088 cycles of its request at the pins.
    * - ``quarantine``
      - both
      - Lost flits and lost chunks whose late flits come 3,800 to 3,950
