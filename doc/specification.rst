@@ -1436,8 +1436,9 @@ listed below.
        always-ready AXI side. Prints ``FIGURE flits_per_cycle`` (goal at
        least 0.995, and below it the run fails). One FP32 to E4M3 descriptor
        at round trips of 40, 50 and 74 cycles must reach 0.995 too, over the
-       middle three fifths of its stream. At the top it then sends one chunk per slice of every
-       format pair, the slices 48 cycles apart, and prints ``FIGURE
+       middle three fifths of its stream. At the top it then sends one chunk
+       per slice of every format pair, the slices 48 cycles apart, and prints
+       ``FIGURE
        rsp_to_axi_cycles`` (goal at most 16), the worst over the format
        pairs, counted from the earliest flit of each beat. Activity for
        power.
