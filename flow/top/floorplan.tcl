@@ -374,22 +374,11 @@ proc cone_of {seeds} {
     return $members
 }
 
-# A fence's edges are put on row and site boundaries: a member that detailed placement put in a
-# row that the fence cuts failed the region check after the clock tree (top route 15).
 proc make_fence {name seeds box} {
     set block [ord::get_db_block]
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-    set row   [lindex [$block getRows] 0]
-    lassign [$row getOrigin] x0 y0
-    set width  [[$row getSite] getWidth]
-    set height [[$row getSite] getHeight]
-    lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
-    set x1 [expr {$x0 + int(ceil(($x1 - $x0) / double($width)))   * $width}]
-    set y1 [expr {$y0 + int(ceil(($y1 - $y0) / double($height)))  * $height}]
-    set x2 [expr {$x0 + int(floor(($x2 - $x0) / double($width)))  * $width}]
-    set y2 [expr {$y0 + int(floor(($y2 - $y0) / double($height))) * $height}]
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
     set group [odb::dbGroup_create $region $name]
     foreach inst [cone_of $seeds] {
         if {[$inst getGroup] eq "NULL"} { $group addInst $inst }
