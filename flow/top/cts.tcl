@@ -86,6 +86,9 @@ if {$mux_row eq "NULL"} { error "cts: no row beside the PLL for the bypass mux" 
 set box  [$mux_row getBBox]
 set site [$mux_row getSpacing]
 set x    [expr {[$box xMax] - round(2.0 * $dbu) - [[$mux getMaster] getWidth]}]
+# A fence may have taken the mux into its group by its loads; beside the PLL it stands
+# outside that fence, and the placement check failed on the region (top route 15).
+if {[$mux getGroup] ne "NULL"} { [$mux getGroup] removeInst $mux }
 $mux setOrient    [$mux_row getOrient]
 $mux setLocation  [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
 $mux setPlacementStatus FIRM
