@@ -117,3 +117,5 @@ top_signoff_15,inr_top,signoff,,,,,,,,d697d2d,--only lvs -j 1 on top route 12: e
 slice_route_5a,inr_slice,route,-42.1,-1213,5.0,,0,,93525,554f396,build s5a: output registers left on the far edge from their pins; 150 output ends fail
 slice_route_5,inr_slice,route,2.2,0,8.7,,0,21494,92113,d5a71bd,build s5: output registers at their pins; x4 port drivers; repair on routed wires; utilization 63.7%
 top_trial_24,inr_top,closing,-55.1,-3687,0.8,,375,,195140,554f396,new RTL on the former slice views: shift hold -153.2 ps on the new release synchronizer (SDC fixed in de7387b)
+top_route_15,inr_top,route,,,,11899,2740,,,733003d,stopped in the detailed route: 2740 violations from iteration 6 to 24 (2268 M7 shorts); global route overflow in the channel between slices 1 and 2; first attempt stopped after the clock tree on DPL-0033 (bypass mux in the completion fence)
+top_route_16,inr_top,closing,-51.3,-9174,2.3,6116,285,,193281,c5bb6d2,mended RTL on slice s5: shift hold +16.4/+3.2; clock insertion 614 ps skew 88 ps; fwd_clk_lnk3 +21.8 ps slow; placement -18.5
