@@ -119,3 +119,9 @@ slice_route_5,inr_slice,route,2.2,0,8.7,,0,21494,92113,d5a71bd,build s5: output 
 top_trial_24,inr_top,closing,-55.1,-3687,0.8,,375,,195140,554f396,new RTL on the former slice views: shift hold -153.2 ps on the new release synchronizer (SDC fixed in de7387b)
 top_route_15,inr_top,route,,,,11899,2740,,,733003d,stopped in the detailed route: 2740 violations from iteration 6 to 24 (2268 M7 shorts); global route overflow in the channel between slices 1 and 2; first attempt stopped after the clock tree on DPL-0033 (bypass mux in the completion fence)
 top_route_16,inr_top,closing,-51.3,-9174,2.3,6116,285,,193281,c5bb6d2,mended RTL on slice s5: shift hold +16.4/+3.2; clock insertion 614 ps skew 88 ps; fwd_clk_lnk3 +21.8 ps slow; placement -18.5
+slice_signoff_3,inr_slice,signoff,16.3,0,8.5,,0,,92113,d5a71bd,whole run on s5: 27 passed; goals failed on the stale throughput row only
+slice_signoff_4,inr_slice,signoff,,,,,,,,51c19b3,function with the new bench checks: mutants 27/30 17/20; coverage 99.8/99.5; goals failed on the stale throughput row only
+slice_signoff_5,inr_slice,signoff,16.3,0,8.5,,0,14617,92113,c5bb6d2,whole run on s5: SIGNOFF PASS in 4616 s; 28 checks passed
+top_signoff_16,inr_top,signoff,,,,,,,,554f396,function (benches before 51c19b3): lock design bench coverage mutants pass
+top_signoff_17,inr_top,signoff,,,,,,,,51c19b3,function: mutants 29/30 16/20; coverage 99.85/99.13; goals: flits 1.000 pass; rsp_to_axi 20 open
+top_signoff_18,inr_top,signoff,-51.5,,-6.0,,,,,c5bb6d2,slack and electrical on top route 16: electrical pass; setup -51.5 SS 295 ends; hold -6.0 FF 8 ends; shift hold -0.7 1 end
