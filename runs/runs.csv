@@ -125,3 +125,4 @@ slice_signoff_5,inr_slice,signoff,16.3,0,8.5,,0,14617,92113,c5bb6d2,whole run on
 top_signoff_16,inr_top,signoff,,,,,,,,554f396,function (benches before 51c19b3): lock design bench coverage mutants pass
 top_signoff_17,inr_top,signoff,,,,,,,,51c19b3,function: mutants 29/30 16/20; coverage 99.85/99.13; goals: flits 1.000 pass; rsp_to_axi 20 open
 top_signoff_18,inr_top,signoff,-51.5,,-6.0,,,,,c5bb6d2,slack and electrical on top route 16: electrical pass; setup -51.5 SS 295 ends; hold -6.0 FF 8 ends; shift hold -0.7 1 end
+top_signoff_19,inr_top,signoff,,,,,,,,c5bb6d2,ir and power on top route 16 at two jobs: power pass; VDD 8.52% (59.6 mV at u_slice2) VSS 8.87% (62.1 mV at u_slice0); probe 15.2/12.3 mV; 4536 s
