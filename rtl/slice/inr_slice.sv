@@ -162,7 +162,7 @@ module inr_slice
   logic [5:0]    return0_row;
   logic          return1;
   logic [5:0]    return1_row;
-  logic          age_unstarted;
+  logic          count_unstarted;
   logic          due_soon;
   logic          hold_grants;
   logic          rows_idle;
@@ -366,7 +366,7 @@ module inr_slice
     .c2_retire        (c2_retire),
     .c2_index         (c2_index),
     .c2_rows          (c2_rows),
-    .age_unstarted    (age_unstarted),
+    .count_unstarted  (count_unstarted),
     .due_soon         (due_soon),
     .aged_valid       (aged_valid),
     .aged_index       (aged_index),
@@ -395,7 +395,7 @@ module inr_slice
     .return1_row       (return1_row),
     .head_rows         (head_rows),
     .grant             (lnk_rsp_credit),
-    .age_unstarted     (age_unstarted),
+    .count_unstarted   (count_unstarted),
     .rows_idle         (rows_idle),
     .unstarted_idle    (unstarted_idle)
   );

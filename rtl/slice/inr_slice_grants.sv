@@ -31,7 +31,7 @@ module inr_slice_grants
   output logic [23:0] head_rows,
 
   output logic        grant,
-  output logic        age_unstarted,
+  output logic        count_unstarted,
   output logic        rows_idle,
   output logic        unstarted_idle
 );
@@ -221,16 +221,24 @@ module inr_slice_grants
     end
   end
 
-  // Unstarted chunks age except while a grant is held back for rows: fewer
+  // A cycle counts toward the bound of a chunk without a first flit unless
+  // a grant is held back for rows in it or in the cycle before: fewer
   // grants than the limit and than the unstarted chunks are out, and the
   // rows for the next grant, or for widening them all, are short.
+  logic held_now;
+  logic held_before;
+
+  assign held_now = (grants < GRANT_LIMIT) & ({1'b0, grants} < unstarted_total) &
+                    (({4'd0, widest} > free_rows) | (issue_pending & widen_short));
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      age_unstarted <= 1'b0;
+      held_before <= 1'b0;
     else
-      age_unstarted <= !((grants < GRANT_LIMIT) & ({1'b0, grants} < unstarted_total) &
-                         (({4'd0, widest} > free_rows) | (issue_pending & widen_short)));
+      held_before <= held_now;
   end
+
+  assign count_unstarted = !held_now & !held_before;
 
   assign rows_idle      = (fifo_count == 7'd64);
   assign unstarted_idle = (unstarted_total == 9'd0);

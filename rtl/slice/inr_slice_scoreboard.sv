@@ -48,8 +48,8 @@ module inr_slice_scoreboard
   input  logic [7:0]  c2_index,
   input  logic [23:0] c2_rows,
 
-  // Timeout candidates; unstarted chunks age only when grants are not held back
-  input  logic        age_unstarted,
+  // Timeout candidates; a chunk without a first flit ages in counted cycles
+  input  logic        count_unstarted,
   output logic        due_soon,
   output logic        aged_valid,
   output logic [7:0]  aged_index,
@@ -68,17 +68,26 @@ module inr_slice_scoreboard
   logic [1:0]  age     [ENTRIES];
   logic        err     [ENTRIES];
 
-  // -------- Age tick --------
+  // -------- Age ticks --------
+  // tick follows every 1,024 cycles; counted_tick every 1,024 cycles in
+  // which grants were not held back for rows. An entry whose chunk has no
+  // first flit ages at counted ticks, a started one at ticks.
   logic [9:0] tick_count;
   logic       tick;
+  logic [9:0] counted_count;
+  logic       counted_tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tick_count <= 10'd0;
-      tick       <= 1'b0;
+      tick_count    <= 10'd0;
+      tick          <= 1'b0;
+      counted_count <= 10'd0;
+      counted_tick  <= 1'b0;
     end else begin
-      tick_count <= tick_count + 10'd1;
-      tick       <= (tick_count == 10'd1023);
+      tick_count    <= tick_count + 10'd1;
+      tick          <= (tick_count == 10'd1023);
+      counted_count <= counted_count + {9'd0, count_unstarted};
+      counted_tick  <= count_unstarted & (counted_count == 10'd1023);
     end
   end
 
@@ -145,9 +154,13 @@ module inr_slice_scoreboard
       logic hit;
       logic entry_match;
       logic token_hit;
+      logic step;
+      logic start;
       hit         = look_valid & look_hit[e];
       entry_match = hit & !look_token & (gen[e] == look_gen) & ((mask[e] & flit_bit) == 4'd0);
       token_hit   = hit & look_token & (state[e] == ENTRY_WAIT) & (gen[e] == look_gen) & (mask[e] != 4'hF);
+      step        = (started[e] ? tick : counted_tick) & (state[e] != ENTRY_FREE) & (age[e] != 2'd3);
+      start       = entry_match & (state[e] != ENTRY_FREE) & !started[e];
 
       if (!rst_n) begin
         state[e] <= ENTRY_FREE;
@@ -159,7 +172,7 @@ module inr_slice_scoreboard
         state[e] <= ENTRY_FREE;
       end else if (token_hit) begin
         state[e] <= ENTRY_QUAR;
-      end else if (tick & (state[e] == ENTRY_QUAR) & (age[e] == 2'd1)) begin
+      end else if ((started[e] ? tick : counted_tick) & (state[e] == ENTRY_QUAR) & (age[e] == 2'd1)) begin
         state[e] <= ENTRY_FREE;
       end
 
@@ -169,8 +182,10 @@ module inr_slice_scoreboard
         age[e] <= 2'd0;
       end else if (token_hit) begin
         age[e] <= 2'd0;
-      end else if (tick & (state[e] != ENTRY_FREE) & (age[e] != 2'd3) &
-                   (started[e] | age_unstarted | (state[e] == ENTRY_QUAR))) begin
+      end else if (start & !step & (age[e] != 2'd0)) begin
+        // The first tick after a first flit can span counted ticks' cycles
+        age[e] <= age[e] - 2'd1;
+      end else if (step & !start) begin
         age[e] <= age[e] + 2'd1;
       end
 
@@ -196,7 +211,8 @@ module inr_slice_scoreboard
   logic [8:0]   free_pick;
   logic [8:0]   aged_pick;
 
-  logic [ENTRIES-1:0] due_vector;
+  logic [ENTRIES-1:0] due_started;
+  logic [ENTRIES-1:0] due_unstarted;
 
   always_comb begin
     free_vector = '0;
@@ -204,18 +220,20 @@ module inr_slice_scoreboard
     for (int e = 0; e < ENTRIES; e++) begin
       free_vector[e] = (state[e] == ENTRY_FREE);
       aged_vector[e] = (state[e] == ENTRY_WAIT) & (age[e] == 2'd3);
-      due_vector[e]  = (state[e] == ENTRY_WAIT) & (age[e] == 2'd2) & (started[e] | age_unstarted);
+      due_started[e]   = (state[e] == ENTRY_WAIT) & (age[e] == 2'd2) & started[e];
+      due_unstarted[e] = (state[e] == ENTRY_WAIT) & (age[e] == 2'd2) & !started[e];
     end
   end
 
-  // An entry that times out at the next tick stops new grants for the last
-  // 128 cycles before it, so that the flit stream has a gap for its token
-  // by the time it is due.
+  // An entry that times out at its next tick stops new grants for the last
+  // 128 cycles (counted ones for an unstarted chunk) before it, so that the
+  // flit stream has a gap for its token by the time it is due.
   always_ff @(posedge clk) begin
     if (!rst_n)
       due_soon <= 1'b0;
     else
-      due_soon <= (tick_count[9:7] == 3'b111) & (|due_vector);
+      due_soon <= ((tick_count[9:7] == 3'b111) & (|due_started)) |
+                  ((counted_count[9:7] == 3'b111) & (|due_unstarted));
   end
 
   // Two-level priority encode: group of sixteen first, then the entry in it
