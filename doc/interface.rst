@@ -699,10 +699,16 @@ first flit of a granted chunk reaches the port at most 64 cycles after the
 grant, or after the chunk has returned to the link layer if that is later.
 The switch delivers every response within 4,096 cycles of its request, or
 never, and once it has spent a grant on a chunk, at least one flit of that
-chunk arrives within that bound. Cycles in which the link layer holds a
-returned chunk of the slice and no unused grant do not count toward the bound.
-A response later than 2,048 cycles after its request can find its chunk timed
-out (section 8). If the link can duplicate a flit, the copy reaches the port
+chunk arrives within that bound. Until a chunk's first flit reaches the port,
+a cycle does not count toward its bound if the slice holds grants back for
+lack of staging rows in that cycle or the one before. The slice does so while
+it has fewer than 16 grants out and fewer than its requested chunks without a
+first flit, and the rows for one more grant are not free (specification,
+section 6). Every other cycle counts, including cycles in which the switch
+spends grants on other chunks, so a switch keeps the bound by granting
+returned chunks in a fair order, such as the order of their return. A response
+later than 2,048 counted cycles after its request can find its chunk timed out
+(section 8). If the link can duplicate a flit, the copy reaches the port
 before the entry of its tag is allocated twice more.
 
 4.5 Link start
@@ -1057,10 +1063,15 @@ counted in ``DROPPED`` and its data is discarded.
    * - Flit of a chunk that timed out (late flit)
      - Dropped. The chunk's writes have already gone out with strobes low.
    * - Missing flit or missing chunk
-     - The chunk times out 2,048 to 3,072 cycles after its request left the
-       slice, or later when the slice held grants back for lack of drained
-       staging rows (specification, section 7), and is written as in section
-       5.5. Counted in ``TIMEOUTS``.
+     - The chunk times out at a tick 2,048 to 3,072 cycles after its request
+       left the slice, counting for a chunk without a first flit only the
+       cycles of section 4.4, or 3,072 to 4,096 cycles if its first flit came
+       after the first tick (specification, section 7). It is
+       settled in the first cycle after that tick with no flit in the slice
+       input register, after the flits of the grants that the switch holds
+       and of the chunks it has started, and chunks that time out at one tick
+       are settled one at a time. It is written as in section 5.5 and counted
+       in ``TIMEOUTS``.
    * - Write response other than OKAY
      - The write counts toward completion, the descriptor is reported in
        error, and ``AXI_ERRORS`` counts it.
