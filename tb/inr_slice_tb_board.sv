@@ -34,6 +34,19 @@ package inr_slice_tb_board;
   int          flit_spacing      = 1;
   int          trace_port        = -1;
 
+  // -------- Held chunk --------
+  // The switch keeps held_chunk back while it serves the others, and sends
+  // it once the bench has seen it time out (held_timed_out) and its entry
+  // has been allocated twice more, or when held_margin counted cycles are
+  // left of the partner's bound, whichever comes first.
+  longint      held_chunk      = -1;
+  int          held_margin     = 64;
+  bit          held_timed_out  = 0;
+  int          held_counted    = 0;
+  int          held_reuses     = 0;
+  longint      held_first_flit = -1;
+  longint      held_last_flit  = -1;
+
   // -------- Entry order --------
   // While entry_order_left is above zero, each request must carry entry
   // entry_order_next, and the next one the entry after it.

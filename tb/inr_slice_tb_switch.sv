@@ -54,6 +54,17 @@ module inr_slice_tb_switch (
   longint last_flit;
   bit     active_seen;
 
+  // -------- Counted cycles --------
+  bit         unstarted_keys [longint];
+  longint     first_recent   [$];
+  int         first_flits;
+  int         unstarted_out;
+  int         quiet_run;
+  logic [8:0] held_tag;
+  bit         held_seen;
+  bit         held_released;
+  bit         held_started;
+
   logic         out_valid;
   logic [511:0] out_data;
   logic [8:0]   out_tag;
@@ -88,6 +99,15 @@ module inr_slice_tb_switch (
     last_flit     = -100;
     active_seen   = 0;
     requests      = 0;
+    unstarted_keys.delete();
+    first_recent.delete();
+    first_flits   = 0;
+    unstarted_out = 0;
+    quiet_run     = 0;
+    held_tag      = '0;
+    held_seen     = 0;
+    held_released = 0;
+    held_started  = 0;
   endfunction
 
   initial begin
@@ -157,6 +177,11 @@ module inr_slice_tb_switch (
       end
     end
     holder[entry] = key;
+    if (held_seen && !held_released && entry == int'(held_tag[7:0])) begin
+      held_reuses++;
+      $display("%0d: link %0d entry %0d of the held chunk taken again by chunk %0d, tag %h, %0d counted cycles",
+               cycle, port, entry, chunks[key].index, lnk_req_data[48:40], held_counted);
+    end
 
     if (trace_port == int'(port))
       $display("%0d: link %0d request %h tag %h chunk %0d of descriptor %0d", cycle, port, key,
@@ -167,6 +192,15 @@ module inr_slice_tb_switch (
     chunks[key]     = c;
     credit_due.push_back(cycle + urand(credit_return_min, credit_return));
 
+    if (key == held_chunk) begin
+      held_seen    = 1;
+      held_tag     = c.tag;
+      held_counted = 0;
+      held_reuses  = 0;
+      $display("%0d: link %0d holds chunk %0d of descriptor %0d, tag %h", cycle, port, c.index, c.desc, c.tag);
+      return;
+    end
+
     if (c.lost == 4'hF) begin
       if (c.late > 0) begin
         late_key.push_back(key);
@@ -174,6 +208,8 @@ module inr_slice_tb_switch (
       end
       return;
     end
+    unstarted_keys[key] = 1;
+    unstarted_out++;
     if (c.lost == 4'd0) begin
       outstanding++;
       if (outstanding > window + 2)
@@ -197,6 +233,9 @@ module inr_slice_tb_switch (
   // that no slice times out an entry that the switch merely kept waiting.
   function automatic int pick_ready();
     int choice [$];
+    foreach (waiting[n])
+      if (waiting[n] == held_chunk)
+        return n;
     foreach (waiting[n])
       if (ready_at[n] <= cycle)
         choice.push_back(n);
@@ -328,6 +367,23 @@ module inr_slice_tb_switch (
     logic [7:0]   p;
     c    = chunks[key];
     r    = descs[c.desc];
+    if (c.sent == 4'd0) begin
+      first_flits++;
+      first_recent.push_back(cycle);
+      if (unstarted_keys.exists(key)) begin
+        unstarted_keys.delete(key);
+        unstarted_out--;
+      end
+      if (key == held_chunk) begin
+        held_started    = 1;
+        held_first_flit = cycle;
+        if (held_counted >= 4096)
+          fail($sformatf("link %0d: held chunk's first flit %0d counted cycles after its request", port,
+                         held_counted));
+      end
+    end
+    if (key == held_chunk)
+      held_last_flit = cycle;
     data = flit_data(r.seed, chunk_source(r.d, c.index), k, int'(r.d.src_fmt), r.pattern);
     p    = parity(data);
     if (c.parity_flits[k])
@@ -452,15 +508,47 @@ module inr_slice_tb_switch (
       end
   endfunction
 
-  // Late chunks that could not start within the partner's 4096 cycles are never sent
+  // Late chunks that could not start within the partner's 4096 cycles are
+  // never sent. The held chunk keeps its bound in counted cycles instead.
   function automatic void expire_late();
     foreach (waiting[n])
-      if (chunks[waiting[n]].late < 0 && cycle > chunks[waiting[n]].request_cycle + 4000) begin
+      if (chunks[waiting[n]].late < 0 && waiting[n] != held_chunk &&
+          cycle > chunks[waiting[n]].request_cycle + 4000) begin
         chunks[waiting[n]].lost = 4'hF;
         waiting.delete(n);
         ready_at.delete(n);
         return;
       end
+  endfunction
+
+  // -------- Held chunk --------
+  // Counts the cycles toward the held chunk's bound from the ports alone. A
+  // cycle is left out only beyond the 256th of a run without a grant in
+  // which fewer than 16 grants are out, allowing for first flits still on
+  // their way, and fewer than the requested chunks that will start. Only a
+  // hold-back for rows stops grants that long.
+  function automatic void count_held();
+    int out;
+    while (first_recent.size() != 0 && first_recent[0] < cycle - 16)
+      void'(first_recent.pop_front());
+    out = grants_seen - first_flits;
+    if (lnk_rsp_credit || out + first_recent.size() >= 16 || out >= unstarted_out)
+      quiet_run = 0;
+    else
+      quiet_run++;
+    if (!held_seen || held_started)
+      return;
+    if (quiet_run <= 256)
+      held_counted++;
+    if (!held_released && (held_counted >= 4096 - held_margin || (held_timed_out && held_reuses >= 2))) begin
+      chunks[held_chunk].lost = 4'd0;
+      chunks[held_chunk].late = -1;
+      waiting.push_back(held_chunk);
+      ready_at.push_back(cycle);
+      held_released = 1;
+      $display("%0d: link %0d sends the held chunk, tag %h, after %0d counted cycles (%0d in all), its entry taken %0d times since",
+               cycle, port, held_tag, held_counted, cycle - chunks[held_chunk].request_cycle, held_reuses);
+    end
   endfunction
 
   // -------- Cycle --------
@@ -505,6 +593,8 @@ module inr_slice_tb_switch (
         credits_given++;
       end
 
+      count_held();
+
       // Responses
       release_late();
       expire_late();
@@ -517,7 +607,7 @@ module inr_slice_tb_switch (
       end
     end
     idle = (waiting.size() == 0) && (active.size() == 0) && (batch_key.size() == 0) &&
-           (extra_key.size() == 0) && (late_key.size() == 0);
+           (extra_key.size() == 0) && (late_key.size() == 0) && !(held_seen && !held_started);
     lnk_req_credit <= out_credit;
     lnk_rsp_valid  <= out_valid;
     lnk_rsp_data   <= out_data;
