@@ -232,6 +232,10 @@ module inr_slice_tb;
         fail($sformatf("scale write %h does not follow its element beat", scale_due[47:0]));
       scale_pending = 0;
       if (check_write(wb_addr, wb_size, wb_tag, wb_data, wb_strb, wb_error, 1'b1, "write-back", e)) begin
+        if (e.chunk == held_chunk && !held_timed_out) begin
+          held_timed_out = 1;
+          $display("%0d: first write of the held chunk %0d, strobes %h", cycle, e.index, wb_strb);
+        end
         if (descs[e.desc].writes_seen == descs[e.desc].writes_total)
           descs[e.desc].completed = 1;
         if (is_mx(int'(descs[e.desc].d.dst_fmt)) && !e.w.scale) begin
@@ -266,9 +270,13 @@ module inr_slice_tb;
   bit     bound_overdue = 0;
 
   // -------- Events and reset checks --------
+  int held_drops = 0;
+
   always @(posedge clk) begin
     if (evt_drop && rst_n)
       drop_events++;
+    if (evt_drop && rst_n && held_first_flit >= 0 && cycle <= held_last_flit + 16)
+      held_drops++;
     if (evt_timeout && rst_n) begin
       timeout_events++;
       last_timeout = cycle;
@@ -749,6 +757,7 @@ module inr_slice_tb;
     check_entry_order(24);
     wait_entries_free();
     check_entry_order(0);
+    held_through_stalls();
   endtask
 
   // Two descriptors whose every chunk misses flits, issued right after a
@@ -788,6 +797,53 @@ module inr_slice_tb;
     pick_policy   = PICK_RANDOM;
     flit_policy   = FLITS_RANDOM;
     interleave    = 4;
+  endtask
+
+  // One chunk held by the switch while long write-back stalls make the slice
+  // hold grants back for rows. Its flits come once its entry has been taken
+  // twice more, and must be dropped as late, or, if the entry stays
+  // quarantined, just inside the partner's bound of counted cycles.
+  task automatic held_through_stalls();
+    int     id;
+    longint key;
+    start_reset(8);
+    junk_permille     = 0;
+    ready_percent     = 100;
+    credit_depth      = 255;
+    credit_return_min = 2;
+    credit_return     = 4;
+    round_trip_min    = 8;
+    round_trip_max    = 20;
+    grant_delay_min   = 0;
+    grant_delay_max   = 4;
+    flit_policy       = FLITS_IN_ORDER;
+    pick_policy       = PICK_OLDEST;
+    interleave        = 1;
+    timeout_stall     = 2300;
+    held_timed_out    = 0;
+    held_first_flit   = -1;
+    held_last_flit    = -1;
+    held_drops        = 0;
+
+    // FP32 to BF16 drains faster than the link, so rows run short only while
+    // the write-back stalls. The stall starts at the timeout and outlasts two
+    // ticks, so grants are held back through the held entry's quarantine.
+    id  = make_desc(SRC_FP32, DST_BF16, 8 * 1400, PATTERN_MIXED);
+    fault(id, 40, 4'hF, 4'd0, 4'd0, 0, 0);
+    key = own_chunk(id, 40);
+    held_chunk = key;
+    queue_desc(id);
+    wait_quiet();
+
+    if (!held_timed_out)
+      fail("the held chunk never timed out");
+    if (held_first_flit < 0)
+      fail("the held chunk was never sent");
+    else if (held_drops != 4)
+      fail($sformatf("%0d of the held chunk's four flits dropped, sent at cycles %0d to %0d", held_drops,
+                     held_first_flit, held_last_flit));
+    held_chunk    = -1;
+    timeout_stall = 0;
   endtask
 
   task automatic test_credits();
