@@ -216,8 +216,10 @@ read_sdc constraints/inr_top.sdc
 # would trail its interface's registers by the cell and the port wire (30 to 55 ps at the slow
 # corner). Each cell's input moves to the tree net near it that puts the port closest to the
 # registers' mean arrival, tried one net at a time and measured at both corners. Where every
-# net nearby is too early or too late, the cell takes the latest early one through one or two
-# delay buffers beside it. The cells and their delay buffers are fixed where they stand,
+# net nearby is too early or too late, the cell takes the latest early one through up to eight
+# delay buffers beside it: on top route 16 the latest early net for fwd_clk_lnk3 was 149 ps
+# early at the slow corner, two buffers left it 100 ps early, and the port stayed on a net that
+# made it 19.5 ps late (21.8 ps at sign-off, against 20 ps). The cells and their delay buffers are fixed where they stand,
 # because legalization after the hold repair moved them up to 35 um away from their ports and
 # made the ports up to 14 ps later.
 proc clock_arrival {pin clock} {
@@ -360,7 +362,7 @@ dict for {port cell} $forwarding {
         move_input $input [lindex [lsort -real -index 0 $early] 0 1]
         lassign [$cell getLocation] x y
         set delays 0
-        while {[worst_offset [set now [phase_offset $port $mean]]] > 10 && [all_early $now] && $delays < 2} {
+        while {[worst_offset [set now [phase_offset $port $mean]]] > 10 && [all_early $now] && $delays < 8} {
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] ${port}_delay_$delays]
             set net    [odb::dbNet_create $block ${port}_delay_${delays}_net]
             set source [$input getNet]

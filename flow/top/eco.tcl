@@ -357,11 +357,10 @@ proc repair_scan_enable {margin} {
 # ------------------------------------------------------------------------------
 # Shift hold
 # ------------------------------------------------------------------------------
-# Ends that miss hold in scan shift, at either corner, with their worst hold slack over every
-# scene.
-proc shift_hold_misses {margin_ps} {
+# Ends that miss hold on the given scenes, with their worst hold slack over every scene.
+proc hold_misses {scenes margin_ps} {
     set ends [dict create]
-    foreach scene {shift_slow shift_fast} {
+    foreach scene $scenes {
         foreach path [find_timing_paths -corner $scene -path_delay min -group_path_count 100000 \
                           -endpoint_path_count 1 -slack_max $margin_ps] {
             dict set ends [get_full_name [get_property $path endpoint]] 1
@@ -377,19 +376,20 @@ proc shift_hold_misses {margin_ps} {
     return $misses
 }
 
-# Each end gets as many delay buffers in series at its pin as its miss needs, at step_ps of
-# fast delay each, where its setup slack over every scene keeps setup_ps a buffer and a margin.
+# Each end under margin_ps gets as many delay buffers in series at its pin as it needs to reach
+# target_ps, at step_ps of fast delay each, where its setup slack over every scene keeps
+# setup_ps a buffer and a margin.
 # Scan-in pins carry no functional path, so their setup slack is shift's. Returns the nets whose
 # pins changed.
-proc pad_shift_hold {margin_ps step_ps setup_ps buffer} {
+proc pad_hold {scenes margin_ps target_ps step_ps setup_ps buffer} {
     set block   [ord::get_db_block]
     set touched {}
     set padded  0
     set added   0
     set skipped 0
-    foreach miss [shift_hold_misses $margin_ps] {
+    foreach miss [hold_misses $scenes $margin_ps] {
         lassign $miss name hold setup
-        set count [expr {int(ceil(($margin_ps - $hold) / $step_ps))}]
+        set count [expr {int(ceil(($target_ps - $hold) / $step_ps))}]
         if {$setup ne "INF" && $setup ne ""} {
             set count [expr {min($count, int(floor(($setup - $setup_ps) / $setup_ps)))}]
         }
@@ -409,7 +409,7 @@ proc pad_shift_hold {margin_ps step_ps setup_ps buffer} {
         }
         incr padded
     }
-    puts "eco: shift hold padding on $padded ends, $added buffers; $skipped ends without the setup slack for one"
+    puts "eco: hold padding on $scenes: $padded ends, $added buffers; $skipped ends without the setup slack for one"
     return $touched
 }
 
@@ -685,14 +685,19 @@ report_stage "eco scan enable"
 # ------------------------------------------------------------------------------
 # Sign-off times scan shift, where the scan-in pins come in, and the repairs above time only the
 # functional mode. Both modes are timed from here on, and the ends that still miss shift hold
-# are padded to +3 ps, where their setup slack allows. A BUFx2 adds 11 ps or more at FF and up
+# are padded to +8 ps, where their setup slack allows: at +3 ps, sign-off read -0.7 ps on one
+# end where the flow read +3.2 ps (top sign-off 18), the same 10 to 20% on long clock wires
+# as in the functional mode. The functional ends that the repairs left under 8 ps at FF
+# (the AXI write responses into the merges, 2.3 to 7.3 ps on top route 16, where sign-off read
+# -6.0 ps on axi2_bvalid with 19 ps more latency to the merge) are padded to +16 ps. A BUFx2 adds 11 ps or more at FF and up
 # to 25 ps at SS. On top route 8 the 1,144 ends that missed were all held inputs' paths to D
 # pins, none a scan-in pin, and 891 of them had too little setup slack for one buffer.
 define_modes
 extract_for_timing 5_4_modes
 report_stage "eco both modes"
 global_route -start_incremental
-set touched [pad_shift_hold 3.0 11.0 25.0 BUFx2_ASAP7_75t_R]
+set touched [pad_hold {shift_slow shift_fast} 8.0 8.0 11.0 25.0 BUFx2_ASAP7_75t_R]
+lappend touched {*}[pad_hold fast 8.0 16.0 11.0 25.0 BUFx2_ASAP7_75t_R]
 detailed_placement
 foreach name [lsort -unique $touched] {
     set net [$block findNet $name]

@@ -125,6 +125,51 @@ foreach gap_offset [list $pll_gap [expr {$pll_gap + 20.0}]] {
     add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 1.6 -pitch 3.2 \
         -offset $gap_offset -number_of_straps 5 -nets VSS
 }
+# Slice supplies. Each slice draws about 140 mW through its M6 pin straps, and the drop
+# analysis takes that current in at the centre of each strap and at its two ends. From
+# there it ran up to 13 um along M6 to the next M7 strap of its rail and then to M8 straps
+# 40 um apart: 60 mV at the slices' centres on top route 16. A pair of M7 straps now runs
+# over each column of slices, 0.5 um either side of its centre, and over the slices' rows
+# M8 carries three more strap sets in every 40 um, so that each rail has four straps in
+# each 15 um group. M8 carries no signal. The sets stop short of the PLL's VSS straps.
+set slice_columns {}
+set slice_rows    {}
+foreach inst [instances_of inr_slice] {
+    set box [$inst getBBox]
+    lappend slice_columns [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu * 10) / 10.0}]
+    lappend slice_rows [list [expr {[$box yMin] / double($dbu) - $core_bottom}] \
+                             [expr {[$box yMax] / double($dbu) - $core_bottom}]]
+}
+foreach centre [lsort -unique -real $slice_columns] {
+    foreach net {VDD VSS} side {-0.5 0.5} {
+        add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $strap_pitch -number_of_straps 1 \
+            -offset [expr {$centre + $side - $m7_width / 2 - $core_left}] -nets $net
+    }
+}
+set keep_out [list [list [expr {$pll_gap - 1.0}] [expr {$pll_gap + 36.0}]] \
+                  [list [expr {$band_top - $band_inset - $strap_width - 1.0}] [expr {$band_top - $band_inset + 1.0}]]]
+set m8_sets {}
+foreach rows $slice_rows {
+    lassign $rows low high
+    for {set k [expr {int(ceil(($low - 40.0 - $m8_offset) / $strap_pitch))}]} \
+        {$m8_offset + $k * $strap_pitch <= $high} {incr k} {
+        set set_low  [expr {$m8_offset + $k * $strap_pitch + 5.0}]
+        set set_high [expr {$set_low + 30.0 + $strap_width}]
+        set clear 1
+        foreach range $keep_out {
+            if {$set_high > [lindex $range 0] && $set_low < [lindex $range 1]} { set clear 0 }
+        }
+        if {$clear && $k >= 0} { lappend m8_sets $k }
+    }
+}
+foreach k [lsort -unique -integer $m8_sets] {
+    foreach {step nets} {10.0 {VDD VSS} 5.0 {VSS VDD} 15.0 {VDD VSS}} {
+        add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
+            -offset [expr {$m8_offset + $k * $strap_pitch + $step}] -number_of_straps 1 -nets $nets
+    }
+}
+puts "power: slice columns [lsort -unique -real $slice_columns], M8 sets [lsort -unique -integer $m8_sets]"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
