@@ -42,10 +42,13 @@ data or stop the block, and the block does not detect every such case.
    * - Link layer and switch
      - Delivers every response within 4,096 cycles of its request, or never.
        Once it has spent a grant on a chunk, at least one flit of that chunk
-       arrives within that bound. Cycles in which the link layer holds a
-       returned chunk of the slice and no unused grant do not count toward
-       the bound. A response later than 2,048 cycles after its request can
-       find its chunk timed out (interface specification, section 8).
+       arrives within that bound. Until a chunk's first flit arrives, only
+       the cycles in which the slice holds grants back for lack of staging
+       rows, and the cycle after each, are left out of its bound; cycles in
+       which the switch grants other chunks count, so returned chunks must be
+       granted in a fair order (interface specification, section 4.4). A
+       response later than 2,048 counted cycles after its request can find
+       its chunk timed out (interface specification, section 8).
    * - Link layer and switch
      - If it can duplicate a flit, delivers the copy before the entry of its
        tag is allocated twice more.

@@ -703,8 +703,8 @@ chunk arrives within that bound. Until a chunk's first flit reaches the port,
 a cycle does not count toward its bound if the slice holds grants back for
 lack of staging rows in that cycle or the one before. The slice does so while
 it has fewer than 16 grants out and fewer than its requested chunks without a
-first flit, and the rows for one more grant are not free (specification,
-section 6). Every other cycle counts, including cycles in which the switch
+first flit, and the rows for one more grant, or for widening the grants to a
+wider chunk that waits to issue, are not free (specification, section 6). Every other cycle counts, including cycles in which the switch
 spends grants on other chunks, so a switch keeps the bound by granting
 returned chunks in a fair order, such as the order of their return. A response
 later than 2,048 counted cycles after its request can find its chunk timed out

@@ -582,9 +582,17 @@ every other transfer of its master. That gives *H* = 69 + *P* + 2\ *N*
 cycles. By Little's law a chunk rate *r* needs *R* x *r* x *H* rows, so the 64
 rows cover a hold time of up to 64 / (*R* x *r*) cycles.
 
-The rows needed at each format pair's rate are listed below, with the hold
-time estimated for a 64-cycle grant delay and flits of a chunk arriving back
-to back.
+The derivation takes the grant-to-first-flit delay as 64 cycles. The slice
+grants as soon as a chunk issues, so a grant can wait at the switch until a
+chunk of the slice has returned, up to a whole round trip. At a steady rate
+the window covers the round trip (section 4.1), the switch holds returned
+chunks of the slice whenever a grant arrives, and the 64 cycles of the
+partner rule apply. A longer wait happens only at the start of a stream or
+after a gap, when staging is otherwise idle. The 16 unused grants then
+reserve 16 x *W* rows at most, 64 at class 4, and each chunk that starts takes
+its rows from its own grant's. The rows needed at each format pair's rate
+are listed below, with the hold time estimated for a 64-cycle grant delay and
+flits of a chunk arriving back to back.
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +644,7 @@ to back.
      - 512
      - 429
 
-The grant loop thus covers the 64-cycle delay at every row class. FP32 to
+The rows thus cover the steady 64-cycle delay at every row class. FP32 to
 MXFP8 has the least margin, 48 cycles, which still allows the flits of a chunk
 to spread over about 50 cycles, or about a dozen chunks interleaved at full
 rate. Deeper interleaving lowers the rate to 64 / (2 x *H*) chunks per cycle
@@ -940,26 +948,32 @@ rows that unused grants hold.
 7 Timeouts and quarantine
 =========================
 
-A global tick comes every 1,024 cycles. Each waiting entry has a 2-bit age,
-cleared when the entry is allocated and again in the cycle its request leaves
-on the link. A chunk that has started ages at every tick. A chunk that has not
-started ages at every tick except one at which the slice holds a grant back
-for lack of drained rows, that is, when all of the following hold in the cycle
-before the tick:
+A tick comes every 1,024 cycles, and a counted tick every 1,024 counted
+cycles. A cycle is counted unless the slice holds a grant back for lack of
+drained rows in it or in the cycle before, that is, when all of the following
+hold:
 
 * *G* is below the limit of 16;
 * *G* is below the sum of unstarted;
 * free_rows < *W*, or a wider chunk waits for rows (section 6).
 
-At age 3 the entry times out, 2,048 to 3,072 cycles after its request left
-the slice when every tick counts, and later when a chunk waited for rows. The
-timeout unit settles one entry at a time, and only in cycles with no flit in
-the slice input register. The switch sends no flit without a grant, so the
-slice makes those cycles: no grant is sent while the timeout unit waits for
-one, nor in the last 128 cycles before a tick at which a waiting entry will
-reach age 3. A stream of one flit per cycle then runs dry before the tick,
-once the switch has used the grants it holds, and the token goes in at once.
-The first step passes a token through the scoreboard lookup (c1), which
+Each waiting entry has a 2-bit age, cleared when the entry is allocated and
+again in the cycle its request leaves on the link. A chunk that has started
+ages at every tick, and one that has not started at every counted tick. A
+first flit takes one step off the entry's age, because the first tick after
+it can span cycles that a counted tick has already aged.
+
+At age 3 the entry times out. An unstarted chunk times out 2,048 to 3,072
+counted cycles after its request left the slice, and a started one 2,048 to
+3,072 cycles after it, or 3,072 to 4,096 if its first flit came after the
+first tick. The timeout unit settles one entry at a time, and only in cycles
+with no flit in the slice input register. The switch sends no flit without a
+grant, so the slice makes those cycles: no grant is sent while the timeout
+unit waits for one, nor in the last 128 cycles (counted cycles for an
+unstarted chunk) before a tick at which a waiting entry will reach age 3. The
+switch can still hold unused grants at the tick, so the token goes in after
+the flits of those grants and of the chunks the switch has started, and the
+chunks due at one tick are settled one at a time. The first step passes a token through the scoreboard lookup (c1), which
 quarantines the entry and returns its flit mask, rows and chunk state. The
 chunk is then settled as follows.
 
@@ -974,34 +988,29 @@ chunk is then settled as follows.
   that the token read from the chunk-state SRAM.
 
 Both kinds are carried in error, so the descriptor's write count completes and
-the chunk's rows return. The entry is then quarantined. It ages at every tick
-and is not allocated again until two more ticks have passed or all four of its
-flits have arrived. Flits that match it meanwhile are dropped as late and
+the chunk's rows return. The entry is then quarantined. It ages as before, at
+ticks if its chunk had started and at counted ticks if not, and is not
+allocated again until two more of those have passed or all four of its flits
+have arrived. Flits that match it meanwhile are dropped as late and
 counted, and they still set its flit mask. The first flit of a quarantined
 chunk that had not started still uses a grant, so *G* falls by 1 and *W* rows
 are released.
 
 An entry whose flits did not all arrive is therefore free no earlier than the
-fifth tick after its request left the slice, more than 4,096 cycles after it,
-and its generation bit changes at every allocation. A flit that keeps the
-partner's bound (4,096 cycles from the request at the link pins) arrives while
-the entry is still quarantined, or, after an early release by four arrived
-flits, meets at most the entry's next allocation, whose generation differs.
-Either way it is dropped and never matches a later chunk.
+fifth of its ticks after its request left the slice. Each age step but the
+first covers 1,024 cycles that count toward the partner's bound and that no
+other step covers, so the entry is freed more than 4,096 such cycles after
+the request, and its generation bit changes at every allocation. A flit that
+keeps the partner's bound (interface specification, section 4.4) arrives
+while the entry is still quarantined, or, after an early release by four
+arrived flits, meets at most the entry's next allocation, whose generation
+differs. Either way it is dropped and never matches a later chunk.
 
 Two cases leave a grant counted and its rows reserved until the next core
 reset, and are known limits of the design. One is a first flit with a
 corrupted tag, which is dropped. The other is a granted chunk whose flits are
 all lost or later than the partner's bound, which the partner rules exclude
 (interface specification, section 4.4).
-
-The partner's bound leaves out cycles in which the link layer holds a returned
-chunk of the slice and no unused grant, while the slice leaves out whole ticks,
-and only those at which it holds a grant back for rows. A wait shorter than a
-tick, or one in which the switch spends every grant on other chunks, is
-therefore left out by the partner and not by the slice. A flit late by that
-much can arrive after its entry has been freed, and is dropped only while the
-entry has not been allocated twice since. This is a known limit.
 
 The aging rule for unstarted chunks matters for the formats that drain at the
 masters' rate. BF16 to FP32 drains one chunk per 16 cycles, so the last chunks
@@ -1501,7 +1510,12 @@ listed below.
        timed-out chunks on every entry, with the write-back stalled after
        each timeout, and the top adds late flits on high entries,
        back-pressured BF16 to FP32 with late flits, and chunks lost for good
-       behind unused grants.
+       behind unused grants. The slice run then holds one chunk back while
+       the write-back stalls for 2,300 cycles after its timeout, counting its
+       bound from the ports with only certain hold-back cycles left out, and
+       sends its flits once its entry has been allocated twice more, or at
+       4,032 counted cycles: they must be dropped and the entry's new chunk
+       written from its own flits.
    * - ``credits``
      - slice
      - Few request credits, returned late after ``lnk_active``.
