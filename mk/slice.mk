@@ -87,7 +87,7 @@ $(SLICE_CTS): $(call stamp,$(SLICE_PLACED) $(SLICE_SDC) flow/slice/cts.tcl flow/
 # The route also writes the DEF, the final netlist and the extracted SPEF.
 route-slice: $(SLICE_ROUTED)
 
-$(SLICE_ROUTED): $(call stamp,$(SLICE_CTS) $(SLICE_SDC) flow/slice/route.tcl flow/slice/figures.tcl $(SLICE_SETTINGS))
+$(SLICE_ROUTED): $(call stamp,$(SLICE_CTS) $(SLICE_SDC) flow/slice/route.tcl flow/slice/figures.tcl flow/common/vt.tcl $(SLICE_SETTINGS))
 	$(SLICE_FLOW_ENV) $(PNR_RUN) flow/slice/route.tcl > $(SLICE_OUT)/4_route.log 2>&1 \
 	    || (tail -20 $(SLICE_OUT)/4_route.log; exit 1)
 	grep -E '^(route|global route|clock)' $(SLICE_OUT)/4_route.log

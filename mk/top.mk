@@ -110,7 +110,7 @@ $(TOP_DETAILED): $(call stamp,$(TOP_CTS) $(TOP_SDC) flow/top/route.tcl flow/top/
 	    || (tail -20 $(TOP_OUT)/5_route.log; exit 1)
 	grep -E '^(route|global route|clock)' $(TOP_OUT)/5_route.log
 
-$(TOP_ROUTED): $(call stamp,$(TOP_DETAILED) $(TOP_SDC) flow/top/eco.tcl flow/top/figures.tcl flow/top/modes.tcl)
+$(TOP_ROUTED): $(call stamp,$(TOP_DETAILED) $(TOP_SDC) flow/top/eco.tcl flow/top/figures.tcl flow/top/modes.tcl flow/common/vt.tcl)
 	$(TOP_FLOW_ENV) $(PNR_RUN) flow/top/eco.tcl > $(TOP_OUT)/6_eco.log 2>&1 \
 	    || (tail -20 $(TOP_OUT)/6_eco.log; exit 1)
 	grep -E '^(eco|route|clock)' $(TOP_OUT)/6_eco.log

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common/platform.tcl
+source flow/common/vt.tcl
 source flow/slice/config.tcl
 source flow/slice/figures.tcl
 
@@ -66,6 +67,19 @@ write_db $build/4_3_detailed.odb
 # which missed their budgets by 10 to 15 ps; on extracted wires they are sized.
 repair_on_routes $platform/rcx_patterns.rules $hold_margin 15 $route_top_layer
 puts "route: router violations [route_closing_pass]"
+
+# ------------------------------------------------------------------------------
+# Threshold voltages
+# ------------------------------------------------------------------------------
+# The repairs take SLVT cells where they gain most: slice s6 ended with 33.9% of
+# its cells SLVT against the limit of 32%. Cells with slack to spare go back to
+# their LVT twins, which keep the outline and the wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build/4_4_relax.spef
+read_spef $build/4_4_relax.spef
+report_vt "route repaired"
+relax_thresholds 25.0 28.0
+report_vt "route relaxed"
 
 # ------------------------------------------------------------------------------
 # Antennas
