@@ -159,12 +159,14 @@ IR_DB    ?= $(TOP_ROUTED)
 IR_GRID  ?=
 IR_BUMPS ?= signoff/inr_top.toml
 IR_OUT   ?= $(TOP_OUT)/ir_probe
+# Each slice's power, from the slice's own sign-off (slice sign-off 5 read 138 to 141 mW).
+IR_SLICE_MW ?= 141
 
 .PHONY: ir-probe-top
 ir-probe-top:
 	mkdir -p $(IR_OUT)
 	python3 scripts/ir_probe_sources.py $(IR_BUMPS) $(IR_OUT)
-	$(TOP_FLOW_ENV) IR_DB=$(IR_DB) IR_GRID=$(IR_GRID) IR_SOURCES=$(IR_OUT) IR_OUT=$(IR_OUT) \
+	$(TOP_FLOW_ENV) IR_DB=$(IR_DB) IR_GRID=$(IR_GRID) IR_SOURCES=$(IR_OUT) IR_OUT=$(IR_OUT) IR_SLICE_MW=$(IR_SLICE_MW) \
 	    $(PNR_RUN) scripts/ir_probe.tcl > $(IR_OUT)/probe.log 2>&1 || (tail -20 $(IR_OUT)/probe.log; exit 1)
 	grep -q '^ir_probe: done' $(IR_OUT)/probe.log
 	python3 scripts/ir_probe_summary.py $(IR_OUT)

@@ -6,11 +6,12 @@
 # draw the grid again from a variant of flow/top/power.tcl (IR_GRID), and solves each rail from
 # the bump points of IR_SOURCES (one "x, y, size, volts" line each, written by
 # scripts/ir_probe_sources.py from the bump list). Cells draw their slow-corner power at an
-# activity of 0.1, and the PLL's 4 mW (an estimate of the specification) goes on its instance.
+# activity of 0.1, the PLL's 4 mW (an estimate of the specification) goes on its instance, and
+# each slice's power (IR_SLICE_MW) on its own.
 # Layers take the platform's sheet resistances, with 0.4 ohm a square on M8 and M9.
 #
 # Inputs: IR_DB, IR_GRID (empty: the database's own grid), IR_SOURCES (a folder with VDD.vsrc
-# and VSS.vsrc), IR_OUT.
+# and VSS.vsrc), IR_SLICE_MW, IR_OUT.
 source flow/top/read.tcl
 read_db $::env(IR_DB)
 read_sdc constraints/inr_top.sdc
@@ -40,6 +41,11 @@ set_power_activity -input -activity 0.1
 set pll [lindex [instances_of pll_core] 0]
 if {$pll eq ""} { error "ir_probe: no PLL instance" }
 set_pdnsim_inst_power -inst [$pll getName] -power 0.004
+# Each slice draws IR_SLICE_MW, its own sign-off's figure, on its instance. The solver takes a
+# block's current in at its supply pins' shapes, as sign-off's analysis does.
+foreach slice [instances_of inr_slice] {
+    set_pdnsim_inst_power -inst [$slice getName] -power [expr {$::env(IR_SLICE_MW) / 1000.0}]
+}
 # Both rails are set before either is solved, so that each draws its current from 0.7 V.
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
