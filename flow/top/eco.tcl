@@ -264,7 +264,8 @@ proc repair_scan_enable {margin} {
 # ------------------------------------------------------------------------------
 # Shift hold
 # ------------------------------------------------------------------------------
-# Ends that miss hold on the given scenes, with their worst hold slack over every scene.
+# Ends that miss hold on the given scenes, with their worst hold slack over every scene. Output
+# ports are left out: their padding has no pin of a cell to go on, and they are reported.
 proc hold_misses {scenes margin_ps} {
     set ends [dict create]
     foreach scene $scenes {
@@ -275,7 +276,13 @@ proc hold_misses {scenes margin_ps} {
     }
     set misses {}
     foreach name [dict keys $ends] {
-        set pin  [get_pins $name]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set port [get_ports -quiet $name]
+            if {$port eq ""} { error "eco: hold end $name is neither a pin nor a port" }
+            puts "eco: hold end $name is a port, not padded"
+            continue
+        }
         set hold [get_property $pin slack_min]
         if {$hold eq "" || $hold eq "INF" || $hold >= $margin_ps} continue
         lappend misses [list $name $hold [get_property $pin slack_max]]
