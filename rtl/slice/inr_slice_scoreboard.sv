@@ -58,6 +58,12 @@ module inr_slice_scoreboard
 
   localparam int ENTRIES = WINDOW + 4;
 
+  // Age steps of 256 cycles. A waiting entry times out at age 10, and a
+  // quarantined one is freed at age 9 after its token (specification,
+  // section 7).
+  localparam logic [3:0] TIMEOUT_AGE = 4'd10;
+  localparam logic [3:0] FREE_AGE    = 4'd9;
+
   // -------- Entries --------
   logic [1:0]  state   [ENTRIES];
   logic        gen     [ENTRIES];
@@ -65,29 +71,29 @@ module inr_slice_scoreboard
   logic        started [ENTRIES];
   logic [1:0]  cls     [ENTRIES];
   logic [23:0] rows    [ENTRIES];
-  logic [1:0]  age     [ENTRIES];
+  logic [3:0]  age     [ENTRIES];
   logic        err     [ENTRIES];
 
   // -------- Age ticks --------
-  // tick follows every 1,024 cycles; counted_tick every 1,024 cycles in
-  // which grants were not held back for rows. An entry whose chunk has no
-  // first flit ages at counted ticks, a started one at ticks.
-  logic [9:0] tick_count;
+  // tick follows every 256 cycles; counted_tick every 256 cycles in which
+  // grants were not held back for rows. An entry whose chunk has no first
+  // flit ages at counted ticks, a started one at ticks.
+  logic [7:0] tick_count;
   logic       tick;
-  logic [9:0] counted_count;
+  logic [7:0] counted_count;
   logic       counted_tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tick_count    <= 10'd0;
+      tick_count    <= 8'd0;
       tick          <= 1'b0;
-      counted_count <= 10'd0;
+      counted_count <= 8'd0;
       counted_tick  <= 1'b0;
     end else begin
-      tick_count    <= tick_count + 10'd1;
-      tick          <= (tick_count == 10'd1023);
-      counted_count <= counted_count + {9'd0, count_unstarted};
-      counted_tick  <= count_unstarted & (counted_count == 10'd1023);
+      tick_count    <= tick_count + 8'd1;
+      tick          <= (tick_count == 8'd255);
+      counted_count <= counted_count + {7'd0, count_unstarted};
+      counted_tick  <= count_unstarted & (counted_count == 8'd255);
     end
   end
 
@@ -155,12 +161,10 @@ module inr_slice_scoreboard
       logic entry_match;
       logic token_hit;
       logic step;
-      logic start;
       hit         = look_valid & look_hit[e];
       entry_match = hit & !look_token & (gen[e] == look_gen) & ((mask[e] & flit_bit) == 4'd0);
       token_hit   = hit & look_token & (state[e] == ENTRY_WAIT) & (gen[e] == look_gen) & (mask[e] != 4'hF);
-      step        = (started[e] ? tick : counted_tick) & (state[e] != ENTRY_FREE) & (age[e] != 2'd3);
-      start       = entry_match & (state[e] != ENTRY_FREE) & !started[e];
+      step        = (started[e] ? tick : counted_tick) & (state[e] != ENTRY_FREE) & (age[e] != TIMEOUT_AGE);
 
       if (!rst_n) begin
         state[e] <= ENTRY_FREE;
@@ -172,21 +176,18 @@ module inr_slice_scoreboard
         state[e] <= ENTRY_FREE;
       end else if (token_hit) begin
         state[e] <= ENTRY_QUAR;
-      end else if ((started[e] ? tick : counted_tick) & (state[e] == ENTRY_QUAR) & (age[e] == 2'd1)) begin
+      end else if (step & (state[e] == ENTRY_QUAR) & (age[e] == FREE_AGE - 4'd1)) begin
         state[e] <= ENTRY_FREE;
       end
 
       if (!rst_n) begin
-        age[e] <= 2'd0;
+        age[e] <= 4'd0;
       end else if ((alloc & (alloc_index == 8'(e))) | (sent & (sent_index == 8'(e)))) begin
-        age[e] <= 2'd0;
+        age[e] <= 4'd0;
       end else if (token_hit) begin
-        age[e] <= 2'd0;
-      end else if (start & !step & (age[e] != 2'd0)) begin
-        // The first tick after a first flit can span counted ticks' cycles
-        age[e] <= age[e] - 2'd1;
-      end else if (step & !start) begin
-        age[e] <= age[e] + 2'd1;
+        age[e] <= 4'd0;
+      end else if (step) begin
+        age[e] <= age[e] + 4'd1;
       end
 
       if (alloc & (alloc_index == 8'(e))) begin
@@ -219,9 +220,9 @@ module inr_slice_scoreboard
     aged_vector = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       free_vector[e] = (state[e] == ENTRY_FREE);
-      aged_vector[e] = (state[e] == ENTRY_WAIT) & (age[e] == 2'd3);
-      due_started[e]   = (state[e] == ENTRY_WAIT) & (age[e] == 2'd2) & started[e];
-      due_unstarted[e] = (state[e] == ENTRY_WAIT) & (age[e] == 2'd2) & !started[e];
+      aged_vector[e] = (state[e] == ENTRY_WAIT) & (age[e] == TIMEOUT_AGE);
+      due_started[e]   = (state[e] == ENTRY_WAIT) & (age[e] == TIMEOUT_AGE - 4'd1) & started[e];
+      due_unstarted[e] = (state[e] == ENTRY_WAIT) & (age[e] == TIMEOUT_AGE - 4'd1) & !started[e];
     end
   end
 
@@ -232,8 +233,8 @@ module inr_slice_scoreboard
     if (!rst_n)
       due_soon <= 1'b0;
     else
-      due_soon <= ((tick_count[9:7] == 3'b111) & (|due_started)) |
-                  ((counted_count[9:7] == 3'b111) & (|due_unstarted));
+      due_soon <= (tick_count[7] & (|due_started)) |
+                  (counted_count[7] & (|due_unstarted));
   end
 
   // Two-level priority encode: group of sixteen first, then the entry in it
