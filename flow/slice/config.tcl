@@ -13,9 +13,10 @@ set utilization        0.63
 set aspect             [expr {115.0 / 180.0}]
 set core_margin        2.16
 set hold_per_input     5
-# The clock tree and repair grow the cells by 6% of their synthesized area:
-# with 10% the routed slice filled 61.5% of the core.
-set repair_share       0.06
+# The clock tree and repair grow the cells by 9% of their synthesized area:
+# slice s7, sized with 6%, grew them by 10.0% (11,863 to 14,936 um2 with scan
+# and hold buffers) and filled 64.4% of the core.
+set repair_share       0.09
 set macro_halo         2.0
 set hold_band          6.0
 set hold_band_density  40
