@@ -204,9 +204,9 @@ The cases of the second review are listed below. Each held for the plan.
      - An entry times out and is reused twice, returning to its first
        generation. The late flits of the first chunk then match and are
        written as the third chunk's result, without an error.
-     - A timed-out entry is quarantined for two more ticks or until all its
-       flits arrive, so it is reused no earlier than 4,096 cycles after its
-       request. The switch answers within 4,096 cycles or never.
+     - A timed-out entry is quarantined for nine more age steps or until all
+       its flits arrive, so it is reused no earlier than 4,354 cycles of the
+       partner's bound after its request. The switch answers within 4,096 cycles or never.
      - Slice and top ``quarantine``: lost chunks and flits whose late
        flits arrive 3,800 to 3,950 cycles after the request, while the entry
        is still quarantined, with a round trip of 8 to 40 cycles so that the

@@ -1063,10 +1063,9 @@ counted in ``DROPPED`` and its data is discarded.
    * - Flit of a chunk that timed out (late flit)
      - Dropped. The chunk's writes have already gone out with strobes low.
    * - Missing flit or missing chunk
-     - The chunk times out at a tick 2,048 to 3,072 cycles after its request
-       left the slice, counting for a chunk without a first flit only the
-       cycles of section 4.4, or 3,072 to 4,096 cycles if its first flit came
-       after the first tick (specification, section 7). It is
+     - The chunk times out at a tick 2,050 to 2,815 cycles after its request
+       left the slice, counting before its first flit only the cycles of
+       section 4.4 (specification, section 7). It is
        settled in the first cycle after that tick with no flit in the slice
        input register, after the flits of the grants that the switch holds
        and of the chunks it has started, and chunks that time out at one tick
@@ -1141,8 +1140,8 @@ or that the order is free.
        excludes.
    * - A late flit after a timeout
      - Dropped. A timed-out entry is requested again only after all four of
-       its flits have arrived or more than 4,096 cycles after its previous
-       request, and with the other generation bit.
+       its flits have arrived or more than 4,096 cycles of the bound of section
+       4.4 after its previous request, and with the other generation bit.
    * - Credit pulse in the cycle of a request
      - Both take effect, and the credit count stays exact.
    * - Ring write to ``PLL_CFG`` during a core reset

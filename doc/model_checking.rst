@@ -53,7 +53,7 @@ Staging rows                  3          64
 Request credits               2          switch buffer depth
 Flits on the wire             3          unbounded
 Duplicates on the wire        1          (partner rule)
-Timeout, quarantine (ticks)   3, 2       3, 2
+Timeout, quarantine (steps)   3, 2       10, 9
 ============================  =========  ======================
 
 1.3 Properties
@@ -99,11 +99,13 @@ The link model leaves out the following:
 - Error and parity flits, which are staged like good flits, and corrupted
   tags.
 - The chunk-state read of an unstarted chunk at timeout.
-- Tick timing. The switch's 4096-cycle bound is applied by removing a chunk's
-  flits when its quarantine ends. The last tick of the quarantine is the fifth
-  after the issue, more than 4096 cycles later, so this holds only when the
-  age is cleared in the cycle in which the request leaves the slice. If the
-  request can leave later, the age must be cleared when it is sent.
+- Tick timing. The model's tick stands for the slice's age steps, three to
+  the timeout and two more to the end of the quarantine, where the slice
+  takes ten and nine steps of 256 cycles. The switch's 4096-cycle bound is
+  applied by removing a chunk's flits when its quarantine ends, which in the
+  slice is at least 4,354 cycles of the bound after the request
+  (specification, section 7). This holds only because the age is cleared in
+  the cycle in which the request leaves the slice.
 
 2 Pipeline model
 ================

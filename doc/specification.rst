@@ -273,7 +273,7 @@ The units of the slice are listed below.
        queue and the output register. Issues the writes of timed-out
        chunks.
    * - Timeout
-     - A tick every 1,024 cycles ages the waiting entries. Settles timed-out
+     - A tick every 256 cycles ages the waiting entries. Settles timed-out
        chunks one at a time (section 7).
 
 3.3 Slice pipeline
@@ -948,7 +948,7 @@ rows that unused grants hold.
 7 Timeouts and quarantine
 =========================
 
-A tick comes every 1,024 cycles, and a counted tick every 1,024 counted
+A tick comes every 256 cycles, and a counted tick every 256 counted
 cycles. A cycle is counted unless the slice holds a grant back for lack of
 drained rows in it or in the cycle before, that is, when all of the following
 hold:
@@ -957,20 +957,25 @@ hold:
 * *G* is below the sum of unstarted;
 * free_rows < *W*, or a wider chunk waits for rows (section 6).
 
-Each waiting entry has a 2-bit age, cleared when the entry is allocated and
+Each waiting entry has a 4-bit age, cleared when the entry is allocated and
 again in the cycle its request leaves on the link. A chunk that has started
-ages at every tick, and one that has not started at every counted tick. A
-first flit takes one step off the entry's age, because the first tick after
-it can span cycles that a counted tick has already aged.
+ages at every tick, and one that has not started at every counted tick. The
+cycles of the partner's bound (interface specification, section 4.4) are the
+counted cycles before a chunk's first flit and every cycle after it. Ticks of
+one stream are 256 such cycles apart, so only the first step after the age is
+cleared and the step across the first flit, where the entry changes from
+counted ticks to ticks, differ. They cover 1 to 256 and 1 to 511 cycles of
+the bound.
 
-At age 3 the entry times out. An unstarted chunk times out 2,048 to 3,072
-counted cycles after its request left the slice, and a started one 2,048 to
-3,072 cycles after it, or 3,072 to 4,096 if its first flit came after the
-first tick. The timeout unit settles one entry at a time, and only in cycles
+At age 10 the entry times out, 2,050 to 2,815 cycles of the bound after its
+request left the slice. A chunk in whose life the slice held no grant back
+therefore times out 2,050 to 2,815 cycles after its request, and a hold-back
+delays only a chunk without a first flit, by the cycles held back. The timeout
+unit settles one entry at a time, and only in cycles
 with no flit in the slice input register. The switch sends no flit without a
 grant, so the slice makes those cycles: no grant is sent while the timeout
 unit waits for one, nor in the last 128 cycles (counted cycles for an
-unstarted chunk) before a tick at which a waiting entry will reach age 3. The
+unstarted chunk) before a tick at which a waiting entry will reach age 10. The
 switch can still hold unused grants at the tick, so the token goes in after
 the flits of those grants and of the chunks the switch has started, and the
 chunks due at one tick are settled one at a time. The first step passes a token through the scoreboard lookup (c1), which
@@ -990,17 +995,19 @@ chunk is then settled as follows.
 Both kinds are carried in error, so the descriptor's write count completes and
 the chunk's rows return. The entry is then quarantined. It ages as before, at
 ticks if its chunk had started and at counted ticks if not, and is not
-allocated again until two more of those have passed or all four of its flits
-have arrived. Flits that match it meanwhile are dropped as late and
+allocated again until nine more of those have passed or all four of its
+flits have arrived. Flits that match it meanwhile are dropped as late and
 counted, and they still set its flit mask. The first flit of a quarantined
 chunk that had not started still uses a grant, so *G* falls by 1 and *W* rows
 are released.
 
-An entry whose flits did not all arrive is therefore free no earlier than the
-fifth of its ticks after its request left the slice. Each age step but the
-first covers 1,024 cycles that count toward the partner's bound and that no
-other step covers, so the entry is freed more than 4,096 such cycles after
-the request, and its generation bit changes at every allocation. A flit that
+An entry whose flits did not all arrive is therefore freed at the nineteenth
+of its age steps after its request left the slice or later. The token clears
+the age but leaves the ticks in place, so of the 18 spaces between these
+steps all but the one across the first flit cover 256 or more cycles of the
+bound, and that one and the first step cover at least one each. The entry is
+freed at least 4,354 cycles of the bound after the request, and its
+generation bit changes at every allocation. A flit that
 keeps the partner's bound (interface specification, section 4.4) arrives
 while the entry is still quarantined, or, after an early release by four
 arrived flits, meets at most the entry's next allocation, whose generation
