@@ -113,62 +113,56 @@ foreach {band_offset band_sets} [list $foot_band [expr {int(ceil(($west_low - $f
         -pitch $band_pitch -offset $band_offset -number_of_straps $band_sets -nets {VDD VSS}
 }
 
-# The PLL's 4 mW returns through its one VSS pin on M9, which met the grid only on the one M8
-# VSS strap that crosses it, 40 um from the nearest VSS bumps on either side: the same analysis,
-# with the PLL's 4 mW placed on it, read 32.3 mV there (27.3 mV in top sign-off 8). Five more
-# VSS straps on M8 in each of the two 20 um gaps that cross the PLL carry that current to the
-# bumps on the neighbouring M9 straps: 4.5 mV (top trial 22). They lie off the bump lattice, so
-# they get no bump.
-set pll_bottom [expr {[[$pll_inst getBBox] yMin] / double($dbu) - $core_bottom}]
-set pll_gap    [expr {$m8_offset + 20.0 * floor(($pll_bottom - $m8_offset) / 20.0) + $strap_width + 1.2}]
-foreach gap_offset [list $pll_gap [expr {$pll_gap + 20.0}]] {
-    add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 1.6 -pitch 3.2 \
-        -offset $gap_offset -number_of_straps 5 -nets VSS
-}
+# The PLL's 4 mW returns through its one VSS pin on M9. The M8 straps over the slices' rows
+# (below) cross it every 8 um on each rail and carry that current to the neighbouring M9
+# straps and their bumps.
 # Slice supplies. Each slice draws about 140 mW through its M6 pin straps, and the drop
-# analysis takes that current in at the centre of each strap and at its two ends. From
-# there it ran up to 13 um along M6 to the next M7 strap of its rail and then to M8 straps
-# 40 um apart: 60 mV at the slices' centres on top route 16. A pair of M7 straps now runs
-# over each column of slices, 0.5 um either side of its centre, and over the slices' rows
-# M8 carries three more strap sets in every 40 um, so that each rail has four straps in
-# each 15 um group. M8 carries no signal. The sets stop short of the PLL's VSS straps.
+# analysis takes that current in at the centre of each strap and at its two ends. With M7 at
+# the slice centres only and M8 in groups of four straps per rail with 25 um gaps, and none
+# over the top 50 um of slices 5 and 7 where the PLL's own VSS straps ran, the drop probe
+# read 46.7 mV on VDD and 31.6 mV on VSS on top route 17, most of it along M7 between M8
+# straps and along M6 from the slice edges. A pair of M7 straps, 1 um apart, now runs over
+# each slice column's centre and 1.5 um inside each of its edges, and over the slices' rows
+# M8 alternates between the rails every 4 um, one strap of each rail every 8 um. The probe
+# then read 12.9 mV and 12.6 mV on the same database. M8 carries no signal.
 set slice_columns {}
 set slice_rows    {}
 foreach inst [instances_of inr_slice] {
     set box [$inst getBBox]
-    lappend slice_columns [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu * 10) / 10.0}]
+    lappend slice_columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                          [expr {[$box xMin] / double($dbu) + 1.5}] [expr {[$box xMax] / double($dbu) - 1.5}]
     lappend slice_rows [list [expr {[$box yMin] / double($dbu) - $core_bottom}] \
                              [expr {[$box yMax] / double($dbu) - $core_bottom}]]
 }
-foreach centre [lsort -unique -real $slice_columns] {
+# Slices of one column can stand a few tens of nm apart, so columns within 1 um are one.
+set column_x {}
+foreach x [lsort -real $slice_columns] {
+    if {[llength $column_x] == 0 || $x - [lindex $column_x end] > 1.0} { lappend column_x [expr {round($x * 10) / 10.0}] }
+}
+foreach centre $column_x {
     foreach net {VDD VSS} side {-0.5 0.5} {
         add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $strap_pitch -number_of_straps 1 \
             -offset [expr {$centre + $side - $m7_width / 2 - $core_left}] -nets $net
     }
 }
-set keep_out [list [list [expr {$pll_gap - 1.0}] [expr {$pll_gap + 36.0}]] \
-                  [list [expr {$band_top - $band_inset - $strap_width - 1.0}] [expr {$band_top - $band_inset + 1.0}]]]
-set m8_sets {}
+set band_strap [expr {$band_top - $band_inset - $strap_width}]
+set m8_offsets {}
 foreach rows $slice_rows {
     lassign $rows low high
     for {set k [expr {int(ceil(($low - 40.0 - $m8_offset) / $strap_pitch))}]} \
         {$m8_offset + $k * $strap_pitch <= $high} {incr k} {
-        set set_low  [expr {$m8_offset + $k * $strap_pitch + 5.0}]
-        set set_high [expr {$set_low + 30.0 + $strap_width}]
-        set clear 1
-        foreach range $keep_out {
-            if {$set_high > [lindex $range 0] && $set_low < [lindex $range 1]} { set clear 0 }
+        foreach {step net} {4.0 VDD 8.0 VSS 12.0 VDD 16.0 VSS 24.0 VSS 28.0 VDD 32.0 VSS 36.0 VDD} {
+            set offset [expr {$m8_offset + $k * $strap_pitch + $step}]
+            if {$offset < 0 || abs($offset - $band_strap) < $strap_width + 1.0} continue
+            dict set m8_offsets [format %.3f $offset] $net
         }
-        if {$clear && $k >= 0} { lappend m8_sets $k }
     }
 }
-foreach k [lsort -unique -integer $m8_sets] {
-    foreach {step nets} {10.0 {VDD VSS} 5.0 {VSS VDD} 15.0 {VDD VSS}} {
-        add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
-            -offset [expr {$m8_offset + $k * $strap_pitch + $step}] -number_of_straps 1 -nets $nets
-    }
+dict for {offset net} $m8_offsets {
+    add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $strap_pitch -number_of_straps 1 \
+        -offset $offset -nets $net
 }
-puts "power: slice columns [lsort -unique -real $slice_columns], M8 sets [lsort -unique -integer $m8_sets]"
+puts "power: M7 pairs at $column_x, [dict size $m8_offsets] M8 straps"
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
