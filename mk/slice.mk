@@ -57,7 +57,7 @@ $(SLICE_NETLIST): $(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl)
 # ------------------------------------------------------------------------------
 floorplan-slice: $(SLICE_FLOORPLAN)
 
-$(SLICE_FLOORPLAN): $(call stamp,$(SLICE_NETLIST) flow/slice/floorplan.tcl flow/slice/pdn.tcl \
+$(SLICE_FLOORPLAN): $(call stamp,$(SLICE_NETLIST) flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/slice/pins.txt \
                     flow/common/scan.tcl $(SLICE_SETTINGS))
 	$(SLICE_FLOW_ENV) $(PNR_RUN) flow/slice/floorplan.tcl > $(SLICE_OUT)/1_floorplan.log 2>&1 \
 	    || (tail -20 $(SLICE_OUT)/1_floorplan.log; exit 1)

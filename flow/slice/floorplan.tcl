@@ -134,7 +134,6 @@ set file_y     [expr {$core_top - $file_height}]
 place_at [lindex $chunk_state 0] $file_x $file_y R0
 set file_x     [snap [expr {$file_x + $file_width}] ceil]
 place_at [lindex $chunk_state 1] $file_x $file_y MY
-set link_start [expr {$file_x + $file_width + $macro_halo}]
 
 # Room for the hold buffers of the SRAM inputs: a band in front of each pin
 # edge where placement may fill only part of the sites.
@@ -164,42 +163,33 @@ source flow/slice/pdn.tcl
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
-# Link ports take the north edge from the chunk-state pair to staging bank 0:
-# the request side (outputs) first, next to the pair whose write port it
-# shares, then the responses. Every other port is on the south edge east of
-# bank 1, and the scan ports of chain k in the k-th quarter of that span,
-# where its flops end up.
-set south_start [expr {$core_left + $ram_width + $macro_halo}]
-set south_end   [expr {$core_right - $pin_corner_gap}]
-set link_end    [expr {[snap [expr {$core_right - $ram_width}]] - $macro_halo}]
-
-set link_out   {}
-set link_in    {}
-foreach bterm [$block getBTerms] {
-    if {![string match $link_ports [$bterm getName]]} continue
-    if {[$bterm getIoType] eq "OUTPUT"} { lappend link_out [$bterm getName] } else { lappend link_in [$bterm getName] }
+# Every signal pin stands where slice s6's pin placer put it (flow/slice/pins.txt).
+# Left to the placer, the pins of slice s8 moved with its netlist: the descriptor inputs
+# closed up on the write-back bus, and the top's global route overflowed by 18,662 tracks
+# in the channel between slices 1 and 2, against 933 on slice s7 (top route 19).
+set pin_table [dict create]
+set table [open flow/slice/pins.txt]
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line name edge x
+    dict set pin_table $name [list $edge $x]
 }
-set link_pins  [concat $link_out $link_in]
-set scan_pins  {}
-set south_pins {}
+close $table
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set placed 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {$name in $link_pins} continue
-    if {[regexp {^scan_(?:in|out)\[([0-9]+)\]$} $name -> chain]} { dict lappend scan_pins $chain $name; continue }
-    lappend south_pins $name
+    if {![dict exists $pin_table $name]} { error "pins: $name is not in flow/slice/pins.txt" }
+    lassign [dict get $pin_table $name] edge x
+    set y [expr {$edge eq "north" ? $die_top - 0.042 : 0.042}]
+    place_pin -pin_name $name -layer $pin_layer_v -location [list $x $y] -pin_size {0.024 0.084}
+    incr placed
 }
-
-set link_split [expr {$link_start + ($link_end - $link_start) * [llength $link_out] / [llength $link_pins]}]
-set_io_pin_constraint -pin_names $link_out -region [format "top:%.3f-%.3f" $link_start $link_split]
-set_io_pin_constraint -pin_names $link_in  -region [format "top:%.3f-%.3f" $link_split $link_end]
-set quarter [expr {($south_end - $south_start) / $scan_chains}]
-dict for {chain names} $scan_pins {
-    set from [expr {$south_start + $chain * $quarter}]
-    set_io_pin_constraint -pin_names $names -region [format "bottom:%.3f-%.3f" $from [expr {$from + $quarter}]]
+if {$placed != [dict size $pin_table]} {
+    error "pins: [dict size $pin_table] pins in flow/slice/pins.txt, $placed in the netlist"
 }
-set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" $south_start $south_end]
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance $pin_corner_gap
+puts "pins: $placed placed from flow/slice/pins.txt"
 
 # ------------------------------------------------------------------------------
 # Scan flops
