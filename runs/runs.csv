@@ -126,3 +126,14 @@ top_signoff_16,inr_top,signoff,,,,,,,,554f396,function (benches before 51c19b3):
 top_signoff_17,inr_top,signoff,,,,,,,,51c19b3,function: mutants 29/30 16/20; coverage 99.85/99.13; goals: flits 1.000 pass; rsp_to_axi 20 open
 top_signoff_18,inr_top,signoff,-51.5,,-6.0,,,,,c5bb6d2,slack and electrical on top route 16: electrical pass; setup -51.5 SS 295 ends; hold -6.0 FF 8 ends; shift hold -0.7 1 end
 top_signoff_19,inr_top,signoff,,,,,,,,c5bb6d2,ir and power on top route 16 at two jobs: power pass; VDD 8.52% (59.6 mV at u_slice2) VSS 8.87% (62.1 mV at u_slice0); probe 15.2/12.3 mV; 4536 s
+slice_route_6,inr_slice,route,-0.4,-0.7,8.3,,0,,94743,579282e,build s6: counted ticks; SLVT 33.9% over the 32% limit; utilization 64.4%
+slice_route_6,inr_slice,route,-0.4,-0.7,8.3,,0,,94237,9fa674a,build s7: SLVT relief after the repair on routed wires (27.9%); utilization 64.4%; wb_data[482] and wb_addr[25] miss their budgets
+top_route_17,inr_top,closing,-70.7,,1.7,,368,,195865,22b5a72,slice s6 and supply straps over the slices: insertion 670 ps and SLVT 32.3% fail; probe 46.7 mV VDD 31.6 mV VSS
+top_route_18,inr_top,closing,-45.3,-16143.8,5.2,933,417,,208243,a503283,slice s7: shift hold +14.6/+7.8; insertion 605 ps skew 61 ps; forwarded clocks +7.7/-8.5 ps; SLVT 27.6%
+top_signoff_20,inr_top,signoff,,,,,,,,9fa674a,function on the counted-tick RTL: stopped after design to free memory for the layouts; not run again
+top_signoff_21,inr_top,signoff,,,,,,,,22b5a72,partial on top route 17: size structure rtl crossings pass; stopped when top route 17 was set aside
+slice_signoff_6,inr_slice,signoff,9.8,,7.8,,0,14845,,9fa674a,whole run on s7 at three jobs: SIGNOFF PASS in 8066 s; three earlier whole runs were ended by the kernel for memory (exit 137)
+top_signoff_22,inr_top,signoff,,,,,,,,a503283,clocks constrained exceptions sdc on top route 18 at two jobs (14646 s): all pass but the stale inr_top:clocks pending row; a second run of the other layout checks at one job passed placement size structure and was ended by the kernel for memory after 464 s
+top_route_19,inr_top,route,-354.6,-32348.9,-82.7,18662,,,134813,a467fbd,slice s8 (pins moved with its netlist): global route overflow 18662 tracks between slices 1 and 2; stopped in the detailed route
+slice_route_7,inr_slice,route,7.0,0,8.0,,0,,94757,a467fbd,build s8: age steps of 256 cycles and a repair share of 9%; utilization 62.4%; SLVT 24.2%; pins moved with the netlist
+slice_route_7,inr_slice,route,0.9,0,8.6,,0,,93636,7c43f8f,build s9: signal pins from slice s6's table; utilization 62.1%; SLVT 22.3%; placement -12.8 ps
