@@ -260,10 +260,12 @@ module inr_slice_tb;
   end
 
   // -------- Timeout bound --------
-  // A watched chunk must time out within 3,072 cycles of its request at the
-  // pins, with 16 more for the settling path. Timeouts are paired with the
-  // watched chunks in request order, which holds while those are far apart.
-  localparam int TIMEOUT_BOUND = 3072 + 16;
+  // A watched chunk must time out 2,050 to 2,815 cycles after its request at
+  // the pins, with 16 more for the settling path. Timeouts are paired with
+  // the watched chunks in request order, which holds while those are far
+  // apart.
+  localparam int TIMEOUT_EARLY = 2050;
+  localparam int TIMEOUT_BOUND = 2815 + 16;
 
   bit     bound_watch [longint];
   longint bound_requests [$];
@@ -285,6 +287,9 @@ module inr_slice_tb;
       if (bound_requests.size() != 0) begin
         $display("lost chunk requested at cycle %0d timed out %0d cycles later", bound_requests[0],
                  cycle - bound_requests[0]);
+        if (cycle - bound_requests[0] < TIMEOUT_EARLY)
+          fail($sformatf("lost chunk requested at cycle %0d timed out %0d cycles later, before %0d",
+                         bound_requests[0], cycle - bound_requests[0], TIMEOUT_EARLY));
         void'(bound_requests.pop_front());
         bound_overdue = 0;
       end
@@ -381,10 +386,13 @@ module inr_slice_tb;
                      error_chunks_expected + timeouts_expected));
   endfunction
 
-  // Waits until the last quarantined entry has had its two ticks
+  // Waits until the last quarantined entry has taken its nine age steps.
+  // One of them can span 511 cycles when a first flit comes in quarantine.
+  localparam int QUARANTINE_WAIT = 10 * 256 + 64;
+
   task automatic wait_entries_free();
     wait_quiet();
-    while (last_timeout >= 0 && cycle < last_timeout + 2 * 1024 + 64)
+    while (last_timeout >= 0 && cycle < last_timeout + QUARANTINE_WAIT)
       @(posedge clk);
   endtask
 
@@ -602,7 +610,7 @@ module inr_slice_tb;
     end
     wait_quiet();
 
-    // An entry left busy by a reset would time out and write within 3,072 cycles
+    // An entry left busy by a reset would time out and write within 2,815 cycles
     wait_cycles(3500);
   endtask
 

@@ -124,6 +124,11 @@ module inr_slice_tb_switch (
   end
 
   // -------- Request intake --------
+  // An entry whose chunk lacks flits is freed no earlier than 4,354 cycles
+  // of the partner's bound after its request, and so no earlier than 4,354
+  // cycles in all.
+  localparam int QUARANTINE_CYCLES = 4354;
+
   function automatic void take_request();
     longint     key;
     chunk_t     c;
@@ -171,8 +176,9 @@ module inr_slice_tb_switch (
       if (chunks[previous].sent != 4'hF && !chunks[previous].aborted) begin
         if (chunks[previous].lost == 4'd0 && chunks[previous].late >= 0)
           fail($sformatf("%s: entry %0d reused while its chunk is outstanding", name, entry));
-        else if (cycle < chunks[previous].request_cycle + 4096 - 16)
-          fail($sformatf("%s: timed-out entry %0d reused %0d cycles after its request", name, entry,
+        else if (cycle < chunks[previous].request_cycle + QUARANTINE_CYCLES)
+          fail($sformatf("%s: timed-out entry %0d of chunk %0d (flits %b) taken by chunk %0d %0d cycles after its request",
+                         name, entry, chunks[previous].index, chunks[previous].sent, c.index,
                          cycle - chunks[previous].request_cycle));
       end
     end
