@@ -236,6 +236,10 @@ module inr_slice_tb;
           held_timed_out = 1;
           $display("%0d: first write of the held chunk %0d, strobes %h", cycle, e.index, wb_strb);
         end
+        if (chunks[e.chunk].first_write == 0) begin
+          chunks[e.chunk].first_write = cycle;
+          chunks[e.chunk].settled     = chunks[e.chunk].withheld;
+        end
         if (descs[e.desc].writes_seen == descs[e.desc].writes_total)
           descs[e.desc].completed = 1;
         if (is_mx(int'(descs[e.desc].d.dst_fmt)) && !e.w.scale) begin
@@ -258,6 +262,14 @@ module inr_slice_tb;
       wb_ready <= (urand(1, 100) <= ready_percent) && cycle >= stall_until;
     end
   end
+
+  // -------- Grant hold-back --------
+  // Longest run without a grant while the switch waits for one
+  int quiet_longest = 0;
+
+  always @(posedge clk)
+    if (switch_model.quiet_run > quiet_longest)
+      quiet_longest = switch_model.quiet_run;
 
   // -------- Timeout bound --------
   // A watched chunk must time out 2,050 to 2,815 cycles after its request at
@@ -854,6 +866,70 @@ module inr_slice_tb;
     timeout_stall = 0;
   endtask
 
+  // -------- Late flits in quarantine --------
+  // The switch withholds every 25th chunk of a stream until the slice has
+  // timed it out. Its grant then carries flit 3 at once and the other three
+  // late in the partner's bound, all to be dropped. The stall before the
+  // stream makes the slice hold grants back for rows, so the counted ticks
+  // run apart from the ticks from then on.
+  localparam int WITHHELD_SPACING = 25;
+  localparam int WITHHELD_LATE    = 3967;
+  int withheld_stall = 1429;
+
+  task automatic test_quarantine_late();
+    int     id;
+    int     withheld;
+    int     settled;
+    int     complete;
+    check_drops     = 1;
+    ready_percent   = 100;
+    round_trip_min  = 10;
+    round_trip_max  = 20;
+    grant_delay_min = 0;
+    grant_delay_max = 4;
+    flit_policy     = FLITS_RANDOM;
+    pick_policy     = PICK_RANDOM;
+    interleave      = 2;
+
+    // Rows held by a stalled write-back
+    stall_until   = cycle + withheld_stall;
+    quiet_longest = 0;
+    id = make_desc(SRC_FP32, DST_E5M2, 8 * 600, PATTERN_MIXED);
+    queue_desc(id);
+    wait_quiet();
+    $display("grants held back for up to %0d cycles in a row", quiet_longest);
+    if (quiet_longest < 256)
+      fail($sformatf("grants held back for %0d cycles in a row at most, too few to set the ticks apart",
+                     quiet_longest));
+
+    // Stream with withheld chunks
+    withheld = 0;
+    for (int d = 0; d < 6; d++) begin
+      id = make_desc(SRC_FP32, DST_E5M2, 8 * 200, PATTERN_MIXED);
+      for (int n = 0; n < 200; n++)
+        if ((200 * d + n) % WITHHELD_SPACING == WITHHELD_SPACING - 1) begin
+          fault(id, n, 4'hF, 4'd0, 4'd0, WITHHELD_LATE, 0);
+          chunks[own_chunk(id, n)].withheld = 1;
+          withheld++;
+        end
+      queue_desc(id);
+    end
+    wait_quiet();
+
+    settled  = 0;
+    complete = 0;
+    foreach (chunks[key])
+      if (chunks[key].withheld) begin
+        if (chunks[key].settled)
+          settled++;
+        if (chunks[key].sent == 4'hF)
+          complete++;
+      end
+    $display("%0d withheld chunks, %0d timed out, %0d sent in full", withheld, settled, complete);
+    if (settled != withheld || complete != withheld)
+      fail($sformatf("%0d withheld chunks, %0d timed out and %0d sent in full", withheld, settled, complete));
+  endtask
+
   task automatic test_credits();
     int id;
     credit_delay   = 300;
@@ -895,9 +971,11 @@ module inr_slice_tb;
     void'($urandom(s));
     window      = WINDOW;
 
-    // Debug only: +pick=N sets the switch's pick policy, +trace=P lists link P
+    // Debug only: +pick=N sets the switch's pick policy, +trace=P lists link
+    // P, +stall=N sets the write-back stall ahead of the withheld chunks
     void'($value$plusargs("pick=%d", pick_policy));
     void'($value$plusargs("trace=%d", trace_port));
+    void'($value$plusargs("stall=%d", withheld_stall));
     slice_index = 3'(s + test_name.len());
     $display("test %s seed %0d slice %0d window %0d", test_name, s, slice_index, WINDOW);
 
@@ -907,18 +985,19 @@ module inr_slice_tb;
     partner_rst = 1'b0;
 
     case (test_name)
-      "formats":      begin cycle_limit = 40000;  test_formats();      end
-      "workload":     begin cycle_limit = 40000;  test_workload();     end
-      "mx":           begin cycle_limit = 30000;  test_mx();           end
-      "order":        begin cycle_limit = 30000;  test_order();        end
-      "addr48":       begin cycle_limit = 30000;  test_addr48();       end
-      "alternate":    begin cycle_limit = 40000;  test_alternate();    end
-      "reset":        begin cycle_limit = 30000;  test_reset();        end
-      "errors":       begin cycle_limit = 60000;  test_errors();       end
-      "quarantine":   begin cycle_limit = 50000;  test_quarantine();   end
-      "credits":      begin cycle_limit = 40000;  test_credits();      end
-      "backpressure": begin cycle_limit = 40000;  test_backpressure(); end
-      default:        fail($sformatf("unknown test %s", test_name));
+      "formats":         begin cycle_limit = 40000;  test_formats();         end
+      "workload":        begin cycle_limit = 40000;  test_workload();        end
+      "mx":              begin cycle_limit = 30000;  test_mx();              end
+      "order":           begin cycle_limit = 30000;  test_order();           end
+      "addr48":          begin cycle_limit = 30000;  test_addr48();          end
+      "alternate":       begin cycle_limit = 40000;  test_alternate();       end
+      "reset":           begin cycle_limit = 30000;  test_reset();           end
+      "errors":          begin cycle_limit = 60000;  test_errors();          end
+      "quarantine":      begin cycle_limit = 50000;  test_quarantine();      end
+      "quarantine_late": begin cycle_limit = 40000;  test_quarantine_late(); end
+      "credits":         begin cycle_limit = 40000;  test_credits();         end
+      "backpressure":    begin cycle_limit = 40000;  test_backpressure();    end
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     settle_checks();
     finish_bench();

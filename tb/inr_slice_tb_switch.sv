@@ -43,6 +43,7 @@ module inr_slice_tb_switch (
   longint late_at      [$];
   longint credit_due   [$];
   longint holder       [int];
+  longint withheld_key [$];
 
   int     credits_given;
   int     grants_seen;
@@ -89,6 +90,7 @@ module inr_slice_tb_switch (
     late_at.delete();
     credit_due.delete();
     holder.delete();
+    withheld_key.delete();
     credits_given = 0;
     grants_seen   = 0;
     outstanding   = 0;
@@ -207,6 +209,11 @@ module inr_slice_tb_switch (
       return;
     end
 
+    if (c.withheld) begin
+      withheld_key.push_back(key);
+      return;
+    end
+
     if (c.lost == 4'hF) begin
       if (c.late > 0) begin
         late_key.push_back(key);
@@ -240,7 +247,7 @@ module inr_slice_tb_switch (
   function automatic int pick_ready();
     int choice [$];
     foreach (waiting[n])
-      if (waiting[n] == held_chunk)
+      if (waiting[n] == held_chunk || (chunks[waiting[n]].withheld && ready_at[n] <= cycle))
         return n;
     foreach (waiting[n])
       if (ready_at[n] <= cycle)
@@ -353,6 +360,10 @@ module inr_slice_tb_switch (
       waiting.delete(n);
       ready_at.delete(n);
       use_grant();
+      if (chunks[key].withheld) begin
+        send_withheld(key);
+        continue;
+      end
       c     = chunks[key];
       order = flit_order(key);
       left  = 0;
@@ -365,7 +376,49 @@ module inr_slice_tb_switch (
     end
   endfunction
 
+  // -------- Withheld chunks --------
+  // A withheld chunk waits until the bench has seen it time out. Its grant
+  // then carries flit 3 at once and the other three late in its bound.
+  function automatic void release_withheld();
+    foreach (withheld_key[n])
+      if (chunks[withheld_key[n]].settled) begin
+        waiting.push_back(withheld_key[n]);
+        ready_at.push_back(cycle);
+        withheld_key.delete(n);
+        return;
+      end
+  endfunction
+
+  function automatic void send_withheld(longint key);
+    longint due;
+    extra_key.push_back(key);
+    extra_flit.push_back(3);
+    extra_at.push_back(cycle);
+    for (int k = 2; k >= 0; k--) begin
+      due = chunks[key].request_cycle + chunks[key].late + 3 * (2 - k);
+      extra_key.push_back(key);
+      extra_flit.push_back(k);
+      extra_at.push_back((due > cycle) ? due : cycle + 1);
+    end
+  endfunction
+
   // -------- Flit output --------
+  // A late flit must find its entry quarantined, free or taken once more.
+  // Its tag on another outstanding chunk means the entry was taken twice
+  // within the partner's bound.
+  function automatic void check_late_tag(longint key, int k);
+    longint other;
+    int     entry;
+    entry = int'(chunks[key].tag[7:0]);
+    if (!holder.exists(entry) || holder[entry] == key)
+      return;
+    other = holder[entry];
+    if (chunks[other].tag == chunks[key].tag && chunks[other].sent != 4'hF && !chunks[other].aborted)
+      fail($sformatf("link %0d: late flit %0d of chunk %0d, %0d cycles after its request, carries tag %h of chunk %0d requested at cycle %0d",
+                     port, k, chunks[key].index, cycle - chunks[key].request_cycle, chunks[key].tag,
+                     chunks[other].index, chunks[other].request_cycle));
+  endfunction
+
   function automatic void send_flit(longint key, int k, bit counted);
     chunk_t       c;
     desc_record_t r;
@@ -373,6 +426,8 @@ module inr_slice_tb_switch (
     logic [7:0]   p;
     c    = chunks[key];
     r    = descs[c.desc];
+    if (!counted || c.late < 0)
+      check_late_tag(key, k);
     if (c.sent == 4'd0) begin
       first_flits++;
       first_recent.push_back(cycle);
@@ -602,6 +657,7 @@ module inr_slice_tb_switch (
       count_held();
 
       // Responses
+      release_withheld();
       release_late();
       expire_late();
       if (active_seen && lnk_active) begin
@@ -613,7 +669,8 @@ module inr_slice_tb_switch (
       end
     end
     idle = (waiting.size() == 0) && (active.size() == 0) && (batch_key.size() == 0) &&
-           (extra_key.size() == 0) && (late_key.size() == 0) && !(held_seen && !held_started);
+           (extra_key.size() == 0) && (late_key.size() == 0) && (withheld_key.size() == 0) &&
+           !(held_seen && !held_started);
     lnk_req_credit <= out_credit;
     lnk_rsp_valid  <= out_valid;
     lnk_rsp_data   <= out_data;
