@@ -24,7 +24,7 @@ SIM_TOP_FILES   := $(SIM_MODELS) views/pll_core.sv $(SIM_COMMON) $(SIM_SLICE_RTL
 
 # -------- Runs (test.seed) --------
 SLICE_RUNS ?= formats.1 formats.2 workload.1 mx.1 order.1 addr48.1 alternate.1 reset.1 \
-              errors.1 quarantine.1 quarantine_late.1 credits.1 backpressure.1
+              errors.1 quarantine.1 quarantine_late.1 timeout_window.1 credits.1 backpressure.1
 TOP_RUNS   ?= formats.1 formats.2 workload.1 mx.1 order.1 addr48.1 alternate.1 core_reset.1 \
               ring_reset.1 errors.1 quarantine.1 tags.1
 

@@ -239,6 +239,8 @@ module inr_slice_tb;
         if (chunks[e.chunk].first_write == 0) begin
           chunks[e.chunk].first_write = cycle;
           chunks[e.chunk].settled     = chunks[e.chunk].withheld;
+          if (window_watch.exists(e.chunk))
+            check_timeout_window(e.chunk);
         end
         if (descs[e.desc].writes_seen == descs[e.desc].writes_total)
           descs[e.desc].completed = 1;
@@ -271,17 +273,90 @@ module inr_slice_tb;
     if (switch_model.quiet_run > quiet_longest)
       quiet_longest = switch_model.quiet_run;
 
-  // -------- Timeout bound --------
-  // A watched chunk must time out 2,050 to 2,815 cycles after its request at
-  // the pins, with 16 more for the settling path. Timeouts are paired with
-  // the watched chunks in request order, which holds while those are far
-  // apart.
-  localparam int TIMEOUT_EARLY = 2050;
-  localparam int TIMEOUT_BOUND = 2815 + 16;
+  // A stall from holdback_from can make the slice hold grants back. It has
+  // stopped once the grants out cover every requested chunk without a first
+  // flit, or reach the limit of 16.
+  longint holdback_from  = -1;
+  longint holdback_clear = -1;
 
-  bit     bound_watch [longint];
-  longint bound_requests [$];
-  bit     bound_overdue = 0;
+  always @(posedge clk)
+    if (holdback_from >= 0 && holdback_clear < 0 && cycle >= stall_until &&
+        switch_model.grants_seen - switch_model.first_flits >=
+          ((switch_model.unstarted_out < 16) ? switch_model.unstarted_out : 16)) begin
+      holdback_clear = cycle;
+      $display("%0d: grants no longer held back, stall from cycle %0d", cycle, holdback_from);
+    end
+
+  // -------- Timeout window --------
+  // A watched chunk lacks flits, so its first write follows its timeout. It
+  // times out 2,050 to 2,815 cycles after its request, later only by the
+  // cycles that grants were held back before its first flit. The settling
+  // allowance covers the flits the switch still owes at the tick, the other
+  // chunks due at that tick and the 16-cycle write path.
+  localparam int TIMEOUT_EARLY  = 2050;
+  localparam int TIMEOUT_LATE   = 2815;
+  localparam int TIMEOUT_SETTLE = 64;
+
+  bit     window_watch [longint];
+  int     window_checked = 0;
+  int     window_missed  = 0;
+  longint window_low     = -1;
+  longint window_high    = -1;
+  longint window_worst   = 0;
+
+  function automatic void check_timeout_window(longint key);
+    longint request;
+    longint delay;
+    longint held;
+    longint limit;
+    request = chunks[key].request_cycle;
+    delay   = chunks[key].first_write - request;
+    held    = 0;
+    if (holdback_from >= 0 && (holdback_clear < 0 || request < holdback_clear))
+      held = ((holdback_clear < 0) ? chunks[key].first_write : holdback_clear) -
+             ((request > holdback_from) ? request : holdback_from);
+    limit = TIMEOUT_LATE + held + TIMEOUT_SETTLE;
+    window_checked++;
+
+    // The first few misses are listed, the rest only counted
+    if (delay < TIMEOUT_EARLY || delay > limit) begin
+      window_missed++;
+      if (delay - limit > window_worst)
+        window_worst = delay - limit;
+      if (window_missed <= 4 && delay < TIMEOUT_EARLY)
+        fail($sformatf("chunk %0d requested at cycle %0d written %0d cycles later, before its timeout at %0d or later",
+                       chunks[key].index, request, delay, TIMEOUT_EARLY));
+      else if (window_missed <= 4)
+        fail($sformatf("chunk %0d requested at cycle %0d timed out %0d cycles later, limit %0d with %0d held back",
+                       chunks[key].index, request, delay, limit, held));
+    end
+    if (held == 0 && (window_low < 0 || delay < window_low))
+      window_low = delay;
+    if (held == 0 && delay > window_high)
+      window_high = delay;
+  endfunction
+
+  // Every watched chunk that was requested must have been written
+  function automatic void close_timeout_window();
+    int missing;
+    missing = 0;
+    foreach (window_watch[key])
+      if (chunks[key].requested && !chunks[key].aborted && chunks[key].first_write == 0)
+        missing++;
+    if (missing != 0)
+      fail($sformatf("%0d watched chunks never timed out", missing));
+    if (window_missed != 0)
+      fail($sformatf("%0d of %0d watched chunks outside their timeout window, up to %0d cycles beyond it",
+                     window_missed, window_checked, window_worst));
+    $display("%0d watched chunks timed out, %0d to %0d cycles after their requests with no hold-back",
+             window_checked, window_low, window_high);
+    window_watch.delete();
+    window_checked = 0;
+    window_missed  = 0;
+    window_low     = -1;
+    window_high    = -1;
+    window_worst   = 0;
+  endfunction
 
   // -------- Events and reset checks --------
   int held_drops = 0;
@@ -296,29 +371,12 @@ module inr_slice_tb;
       last_timeout = cycle;
       if (timeout_stall > 0)
         stall_until = cycle + timeout_stall;
-      if (bound_requests.size() != 0) begin
-        $display("lost chunk requested at cycle %0d timed out %0d cycles later", bound_requests[0],
-                 cycle - bound_requests[0]);
-        if (cycle - bound_requests[0] < TIMEOUT_EARLY)
-          fail($sformatf("lost chunk requested at cycle %0d timed out %0d cycles later, before %0d",
-                         bound_requests[0], cycle - bound_requests[0], TIMEOUT_EARLY));
-        void'(bound_requests.pop_front());
-        bound_overdue = 0;
-      end
     end
     if (evt_error && rst_n)
       error_events++;
     if (reset_check && (wb_valid || lnk_req_valid || lnk_rsp_credit || lnk_active || evt_drop ||
                         evt_timeout || evt_error))
       fail("an output is active during reset");
-
-    if (lnk_req_valid && rst_n && bound_watch.exists(longint'(lnk_req_data[39:0])))
-      bound_requests.push_back(cycle);
-    if (bound_requests.size() != 0 && !bound_overdue && cycle - bound_requests[0] > TIMEOUT_BOUND) begin
-      fail($sformatf("lost chunk requested at cycle %0d has not timed out after %0d cycles", bound_requests[0],
-                     TIMEOUT_BOUND));
-      bound_overdue = 1;
-    end
   end
 
   // -------- Watchdog --------
@@ -389,8 +447,13 @@ module inr_slice_tb;
   endtask
 
   function automatic void settle_checks();
-    if (check_drops && drop_events != drops_sent)
-      fail($sformatf("%0d drop events, %0d flits should have been dropped", drop_events, drops_sent));
+    int race_drops;
+    race_drops = 0;
+    foreach (race_outcome[key])
+      if (race_outcome[key] == 2 && chunks[key].sent != 4'd0)
+        race_drops++;
+    if (check_drops && drop_events != drops_sent + race_drops)
+      fail($sformatf("%0d drop events, %0d flits should have been dropped", drop_events, drops_sent + race_drops));
     if (check_drops && timeout_events != timeouts_expected)
       fail($sformatf("%0d timeout events, %0d expected", timeout_events, timeouts_expected));
     if (check_drops && error_events != error_chunks_expected + timeouts_expected)
@@ -713,7 +776,7 @@ module inr_slice_tb;
     interleave        = 1;
     id = make_desc(SRC_FP32, DST_BF16, 16000, PATTERN_MIXED);
     fault(id, 37, 4'b1111, 4'd0, 4'd0, 0, 0);
-    bound_watch[own_chunk(id, 37)] = 1;
+    window_watch[own_chunk(id, 37)] = 1;
     queue_desc(id);
     wait_quiet();
 
@@ -730,12 +793,11 @@ module inr_slice_tb;
     id = make_desc(SRC_FP32, DST_BF16, 24000, PATTERN_MIXED);
     for (int n = 20; n < 2100; n += 400) begin
       fault(id, n, 4'b1111, 4'd0, 4'd0, 0, 0);
-      bound_watch[own_chunk(id, n)] = 1;
+      window_watch[own_chunk(id, n)] = 1;
     end
     queue_desc(id);
     wait_quiet();
-    if (bound_requests.size() != 0)
-      fail($sformatf("%0d lost chunks never timed out", bound_requests.size()));
+    close_timeout_window();
   endtask
 
   // Chunks lost for good keep their entries quarantined until the ticks
@@ -930,6 +992,64 @@ module inr_slice_tb;
       fail($sformatf("%0d withheld chunks, %0d timed out and %0d sent in full", withheld, settled, complete));
   endtask
 
+  // -------- Timeout window --------
+  // Every 23rd chunk gets one flit 2,100 to 3,000 cycles after its request
+  // and never the other three. The credits keep the traffic light, so few
+  // chunks are due at one tick.
+  localparam int RACE_SPACING = 23;
+
+  task automatic test_timeout_window();
+    lost_flit_stream(0);
+    start_reset(8);
+    lost_flit_stream(urand(700, 1700));
+  endtask
+
+  task automatic lost_flit_stream(int stall);
+    int         id;
+    int         length;
+    int         count;
+    int         flit;
+    longint     key;
+    int         formats [3] = '{DST_BF16, DST_E4M3, DST_E5M2};
+    check_drops       = 1;
+    ready_percent     = 100;
+    credit_depth      = 2;
+    credit_return_min = 10;
+    credit_return     = 30;
+    round_trip_min    = 20;
+    round_trip_max    = 60;
+    grant_delay_min   = 0;
+    grant_delay_max   = 8;
+    flit_policy       = FLITS_RANDOM;
+    pick_policy       = PICK_RANDOM;
+    interleave        = 2;
+    holdback_from     = -1;
+    holdback_clear    = -1;
+    if (stall > 0) begin
+      holdback_from = cycle;
+      stall_until   = cycle + stall;
+    end
+
+    count = 0;
+    for (int d = 0; d < 12; d++) begin
+      length = urand(50, 70);
+      id = make_desc(SRC_FP32, formats[d % 3], 8 * length, PATTERN_MIXED);
+      for (int n = 0; n < length; n++) begin
+        if (count % RACE_SPACING == RACE_SPACING - 1) begin
+          flit = urand(0, 3);
+          key  = own_chunk(id, n);
+          fault(id, n, 4'hF & ~(4'b0001 << flit), 4'd0, 4'd0, 0, 0);
+          chunks[key].first_delay = urand(2100, 3000);
+          window_watch[key] = 1;
+        end
+        count++;
+      end
+      queue_desc(id);
+    end
+    wait_quiet();
+    close_timeout_window();
+  endtask
+
   task automatic test_credits();
     int id;
     credit_delay   = 300;
@@ -995,6 +1115,7 @@ module inr_slice_tb;
       "errors":          begin cycle_limit = 60000;  test_errors();          end
       "quarantine":      begin cycle_limit = 50000;  test_quarantine();      end
       "quarantine_late": begin cycle_limit = 40000;  test_quarantine_late(); end
+      "timeout_window":  begin cycle_limit = 50000;  test_timeout_window();  end
       "credits":         begin cycle_limit = 40000;  test_credits();         end
       "backpressure":    begin cycle_limit = 40000;  test_backpressure();    end
       default:           fail($sformatf("unknown test %s", test_name));

@@ -99,6 +99,7 @@ package inr_slice_tb_board;
     bit          in_scope;
     bit          withheld;
     bit          settled;
+    int          first_delay;
     longint      first_write;
     longint      flit_cycle_0;
     longint      flit_cycle_1;
@@ -119,6 +120,13 @@ package inr_slice_tb_board;
   expect_t expected [longint];
   int      expected_count = 0;
   int      written  [longint];
+
+  // -------- Writes of a chunk whose one flit races its timeout --------
+  // The flit can be looked up before or after the token, so each write can
+  // also match expected_alt, the chunk written without it. race_outcome
+  // holds 1 once a write showed the flit used, 2 once one showed it missed.
+  expect_t expected_alt [longint];
+  int      race_outcome [longint];
 
   // -------- Counters --------
   int drops_sent     = 0;
@@ -209,6 +217,17 @@ package inr_slice_tb_board;
         descs[id].error_expected = 1;
       if (!c.in_scope)
         continue;
+      if (c.first_delay > 0) begin
+        chunk_writes(d, i, chunk_flits(id, i), 4'd0, 4'd0, 1'b1, list);
+        foreach (list[n]) begin
+          e       = '0;
+          e.w     = list[n];
+          e.desc  = id;
+          e.index = i;
+          e.chunk = key;
+          expected_alt[write_key(list[n].tag, list[n].addr)] = e;
+        end
+      end
       chunk_writes(d, i, chunk_flits(id, i), ~c.lost, c.error_flits | c.parity_flits, c.lost != 0, list);
       if (list.size() != writes_per_chunk(int'(d.src_fmt), int'(d.dst_fmt)))
         fail($sformatf("model: %0d writes for a %s chunk", list.size(), fmt_name(int'(d.src_fmt), int'(d.dst_fmt))));
@@ -235,6 +254,7 @@ package inr_slice_tb_board;
                                      bit check_error, string where, output expect_t e);
     longint       wkey;
     logic [511:0] mask;
+    int           outcome;
     wkey = write_key(tag, addr);
     if (!expected.exists(wkey)) begin
       fail($sformatf("%s: unexpected write tag %0d address %h size %0d%s", where, tag, addr, size,
@@ -247,6 +267,18 @@ package inr_slice_tb_board;
       return 0;
     end
     e = expected[wkey];
+    if (expected_alt.exists(wkey)) begin
+      if (expected_alt[wkey].w.strb != e.w.strb) begin
+        outcome = (strb == expected_alt[wkey].w.strb) ? 2 : 1;
+        if (outcome == 2)
+          e = expected_alt[wkey];
+        if (race_outcome.exists(e.chunk) && race_outcome[e.chunk] != outcome)
+          fail($sformatf("%s: write %h of chunk %0d %s its late flit, an earlier write did not", where, addr,
+                         e.index, (outcome == 1) ? "uses" : "lacks"));
+        race_outcome[e.chunk] = outcome;
+      end
+      expected_alt.delete(wkey);
+    end
     written[wkey] = e.desc;
     expected.delete(wkey);
     expected_count--;
@@ -289,6 +321,7 @@ package inr_slice_tb_board;
         stale.push_back(k);
     foreach (stale[n]) begin
       expected.delete(stale[n]);
+      expected_alt.delete(stale[n]);
       expected_count--;
     end
     foreach (chunks[k])

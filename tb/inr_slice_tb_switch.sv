@@ -231,7 +231,10 @@ module inr_slice_tb_switch (
     // The round trip runs from the request's cycle at the pins to the last flit
     // of its chunk there, when the chunk's four flits leave back to back.
     waiting.push_back(key);
-    ready_at.push_back(cycle - 4 + urand(round_trip_min, round_trip_max) + port_stagger * int'(port));
+    if (c.first_delay > 0)
+      ready_at.push_back(cycle + c.first_delay);
+    else
+      ready_at.push_back(cycle - 4 + urand(round_trip_min, round_trip_max) + port_stagger * int'(port));
     if (c.lost != 4'd0 && c.late > 0)
       for (int k = 0; k < 4; k++)
         if (c.lost[k]) begin
@@ -426,7 +429,7 @@ module inr_slice_tb_switch (
     logic [7:0]   p;
     c    = chunks[key];
     r    = descs[c.desc];
-    if (!counted || c.late < 0)
+    if (!counted || c.late < 0 || c.first_delay > 0)
       check_late_tag(key, k);
     if (c.sent == 4'd0) begin
       first_flits++;
@@ -573,7 +576,7 @@ module inr_slice_tb_switch (
   // never sent. The held chunk keeps its bound in counted cycles instead.
   function automatic void expire_late();
     foreach (waiting[n])
-      if (chunks[waiting[n]].late < 0 && waiting[n] != held_chunk &&
+      if ((chunks[waiting[n]].late < 0 || chunks[waiting[n]].first_delay > 0) && waiting[n] != held_chunk &&
           cycle > chunks[waiting[n]].request_cycle + 4000) begin
         chunks[waiting[n]].lost = 4'hF;
         waiting.delete(n);
