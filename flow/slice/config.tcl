@@ -13,10 +13,12 @@ set utilization        0.63
 set aspect             [expr {115.0 / 180.0}]
 set core_margin        2.16
 set hold_per_input     5
-# The clock tree and repair grow the cells by 9% of their synthesized area:
-# slice s7, sized with 6%, grew them by 10.0% (11,863 to 14,936 um2 with scan
-# and hold buffers) and filled 64.4% of the core.
-set repair_share       0.09
+# The clock tree and repair grow the cells by 6% of their synthesized area.
+# Slice s7 grew them by 10.0% and filled 64.4% of its core. With 9% slice s9
+# filled 62.1%, but its die (236.628 x 153.36 um) moved the top's slices, and
+# the top's global route then overflowed by 16,800 tracks in the channel
+# between slices 1 and 2 (top route 20), against 933 on s7's die.
+set repair_share       0.06
 set macro_halo         2.0
 set hold_band          6.0
 set hold_band_density  40
