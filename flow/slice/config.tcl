@@ -13,12 +13,12 @@ set utilization        0.63
 set aspect             [expr {115.0 / 180.0}]
 set core_margin        2.16
 set hold_per_input     5
-# The clock tree and repair grow the cells by 6% of their synthesized area.
-# Slice s7 grew them by 10.0% and filled 64.4% of its core. With 9% slice s9
-# filled 62.1%, but its die (236.628 x 153.36 um) moved the top's slices, and
-# the top's global route then overflowed by 16,800 tracks in the channel
-# between slices 1 and 2 (top route 20), against 933 on s7's die.
-set repair_share       0.06
+# The clock tree and repair grow the cells by a share of their synthesized
+# area. Slice s10 grew them by 8.6% with 6% allowed, and its core, sized from
+# a width whose height was rounded down by a step, filled 64.1%. With 7.5% the
+# core keeps slice s10's height of 146.88 um, so the top's die stays 970 um
+# high, and grows 2.4 um wider.
+set repair_share       0.075
 set macro_halo         2.0
 set hold_band          6.0
 set hold_band_density  40

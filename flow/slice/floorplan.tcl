@@ -52,11 +52,13 @@ set repair_area [expr {$repair_share * $cell_area}]
 set core_area   [expr {($macro_area + $cell_area + $scan_area + $hold_area + $repair_area) / $utilization}]
 
 # The height steps by 2.16 um (eight rows, 45 M4 tracks), so that macros on
-# either core edge keep their M4 pins on track.
+# either core edge keep their M4 pins on track. The width follows from the
+# stepped height, so that the core has the area above and not up to a step's
+# share more or less.
 set site_width  0.054
 set height_step 2.16
-set core_width  [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$height_step * round($core_width * $aspect / $height_step)}]
+set core_height [expr {$height_step * round(sqrt($core_area * $aspect) / $height_step)}]
+set core_width  [expr {$site_width * ceil($core_area / $core_height / $site_width - 1e-9)}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
