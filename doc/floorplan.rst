@@ -52,15 +52,15 @@ placement of each slice (lower left corner).
      - Orientation
      - Place
    * - 0
-     - 13.392, 655.020
-     - N
+     - 10.830, 655.020
+     - FN
      - west leg, upper row, west
    * - 1
-     - 271.728, 655.020
-     - N
+     - 271.758, 655.020
+     - FN
      - west leg, upper row, east
    * - 3
-     - 13.392, 480.060
+     - 10.800, 480.060
      - FS
      - west leg, lower row, west
    * - 2
@@ -68,32 +68,39 @@ placement of each slice (lower left corner).
      - FS
      - west leg, lower row, east
    * - 5
-     - 533.520, 218.700
+     - 530.496, 218.700
      - N
      - south leg, upper row, west
    * - 7
-     - 791.856, 218.700
+     - 791.424, 218.700
      - N
      - south leg, upper row, east
    * - 4
-     - 533.556, 43.740
+     - 530.526, 43.740
      - FN
      - south leg, lower row, west
    * - 6
-     - 791.892, 43.740
+     - 791.454, 43.740
      - FN
      - south leg, lower row, east
 
-A block is 492.8 x 326.2 um. Slices snap to 0.432 um in x (site and M5 track)
-and to a row in y, which leaves channels of 23.87 um between columns and
+A block is 498.0 x 326.2 um. Slices snap to 0.432 um in x (site and M5 track)
+and to a row in y, which leaves channels of 23.81 um between columns and
 23.76 um between rows. That is twice the limit of 12 um, because the
 write-back buses of the facing rows need the tracks, and 12 um channels
 overflowed at global route (run record Top route 1). The lower row of the west
-leg is flipped so that its link edge faces the south band. The lower row of
-the south leg is mirrored, so that its link pins lie under the half of the
-upper slice that has none and each port's pins stand straight above its
-slice's pins. The slice is 4,884.75 M5 pitches wide, so a slice mirrored about
-y is moved 0.036 um east of the grid to keep its M5 pins on the top's tracks.
+leg is flipped so that its link edge faces the south band. The write-back
+pins of both rows of the west leg then face the channel between them, and
+both rows' write-back buses run south over the lower row on M7, the only
+layer that the top has there. The upper row is therefore mirrored about y:
+its write-back pins stand over the other half of the lower slice from the
+lower slice's own, where unmirrored both buses, some 1,260 wires, had the
+same 90 um of M7 over the lower slice and spread along the channel to reach
+it (run record Top route 20). The lower row of the south leg is mirrored, so
+that its link pins lie under the half of the upper slice that has none and
+each port's pins stand straight above its slice's pins. The slice is
+4,939.875 M5 pitches wide, so a slice mirrored about y is moved 0.030 um east
+of the grid to keep its M5 pins on the top's tracks.
 
 3 Bands
 =======

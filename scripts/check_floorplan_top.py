@@ -325,19 +325,20 @@ def check_slices(design, die, settings, slice_master, masters):
     if len(boxes) != SLICES:
         fail(f"{len(boxes)} copies of {slice_master} placed, {SLICES} expected")
 
-    # Upper row N, lower row FS in the west leg and FN in the south leg
+    # West leg: upper row FN, lower row FS; south leg: upper row N, lower row FN
     for leg, members in (("west", [n for n, b in boxes.items() if b[1] >= die["notch_y"] - 1e-6]),
                          ("south", [n for n, b in boxes.items() if b[0] >= die["notch_x"] - 1e-6])):
         if len(members) != SLICES // 2:
             fail(f"{len(members)} slices in the {leg} leg, {SLICES // 2} expected")
             continue
         middle = sum(boxes[n][1] + boxes[n][3] for n in members) / (2 * len(members))
-        lower = "FS" if leg == "west" else "FN"
+        upper, lower = ("FN", "FS") if leg == "west" else ("N", "FN")
         orients = {n: o for n, _m, _x, _y, o in design["components"] if n in members}
         for name in members:
-            wanted = "N" if boxes[name][1] > middle else lower
+            is_upper = boxes[name][1] > middle
+            wanted = upper if is_upper else lower
             if orients[name] != wanted:
-                fail(f"slice {name} in the {leg} leg's {'upper' if wanted == 'N' else 'lower'} row is {orients[name]}, not {wanted}")
+                fail(f"slice {name} in the {leg} leg's {'upper' if is_upper else 'lower'} row is {orients[name]}, not {wanted}")
 
     names = sorted(boxes)
     for i, first in enumerate(names):
@@ -354,7 +355,7 @@ def check_slices(design, die, settings, slice_master, masters):
         open_item("channels_top", f"floorplan.tcl sets a channel of {settings['channel']} um")
     if len(failures) == before and found:
         widest = max(gap for *_names, gap in found)
-        note(f"{len(boxes)} slices in the core, two blocks of two by two in N/FS and N/FN rows, "
+        note(f"{len(boxes)} slices in the core, two blocks of two by two in FN/FS and N/FN rows, "
              f"{len(found)} channels, widest {widest:.2f} um (limit {CHANNEL_LIMIT_UM:.0f} um)")
     return boxes
 

@@ -77,14 +77,30 @@ proc place_slice {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
+# The slice is no whole number of M5 pitches wide, so mirrored about y its M5 pins fall between
+# the top's tracks, and detailed routing found no access to 844 of them. A slice mirrored about
+# y moves east by the part of a pitch that puts them back on the tracks.
+set m5_offset 0.012
+set m5_pitch  0.048
+proc mirror_shift {x} {
+    global m5_offset m5_pitch slice_width dbu
+    set shift [expr {fmod(2 * $m5_offset - $slice_width - $x, $m5_pitch)}]
+    if {$shift < 0} { set shift [expr {$shift + $m5_pitch}] }
+    expr {round($shift * $dbu) / double($dbu)}
+}
+
 # West leg, north of the corner: slices 0 and 1 above, 3 and 2 below, the lower row flipped
-# so that its link edge faces the south band.
+# so that its link edge faces the south band. Both rows' write-back pins face the channel
+# between them, and the buses of both rows run south over the lower row, on M7 alone. The upper
+# row is mirrored about y, so that its write-back pins stand over the other half of the lower
+# slice from the lower slice's own: unmirrored, both buses, over 1,200 wires, crossed the same
+# 90 um of the lower slice, and the global route overflowed there (top routes 16 to 22).
 set west_x   [snap_down [expr {($notch_x - $block_width) / 2}] $x_grid]
 set east_x   [snap_down [expr {$west_x + $slice_width + $channel}] $x_grid]
 set lower_y  [snap_up [expr {$notch_y + $south_band}] $y_grid]
 set upper_y  [snap_down [expr {$lower_y + $slice_height + $channel}] $y_grid]
-place_slice [dict get $slices 0] $west_x $upper_y R0
-place_slice [dict get $slices 1] $east_x $upper_y R0
+place_slice [dict get $slices 0] [expr {$west_x + [mirror_shift $west_x]}] $upper_y MY
+place_slice [dict get $slices 1] [expr {$east_x + [mirror_shift $east_x]}] $upper_y MY
 place_slice [dict get $slices 3] $west_x $lower_y MX
 place_slice [dict get $slices 2] $east_x $lower_y MX
 
@@ -97,17 +113,8 @@ set upper_y  [snap_down [expr {$notch_y - $link_band - $slice_height}] $y_grid]
 set lower_y  [snap_up [expr {$upper_y - $channel - $slice_height}] $y_grid]
 place_slice [dict get $slices 5] $west_x $upper_y R0
 place_slice [dict get $slices 7] $east_x $upper_y R0
-
-# The slice is no whole number of M5 pitches wide (234.468 um), so mirrored about y its M5 pins
-# fall between the top's tracks, and detailed routing found no access to 844 of them. The
-# mirrored row moves east by the part of a pitch that puts them back on the tracks.
-set m5_offset 0.012
-set m5_pitch  0.048
-set shift [expr {fmod(2 * $m5_offset - $slice_width - $west_x, $m5_pitch)}]
-if {$shift < 0} { set shift [expr {$shift + $m5_pitch}] }
-set shift [expr {round($shift * $dbu) / double($dbu)}]
-place_slice [dict get $slices 4] [expr {$west_x + $shift}] $lower_y MY
-place_slice [dict get $slices 6] [expr {$east_x + $shift}] $lower_y MY
+place_slice [dict get $slices 4] [expr {$west_x + [mirror_shift $west_x]}] $lower_y MY
+place_slice [dict get $slices 6] [expr {$east_x + [mirror_shift $east_x]}] $lower_y MY
 
 # ------------------------------------------------------------------------------
 # PLL
