@@ -137,3 +137,11 @@ top_signoff_22,inr_top,signoff,,,,,,,,a503283,clocks constrained exceptions sdc 
 top_route_19,inr_top,route,-354.6,-32348.9,-82.7,18662,,,134813,a467fbd,slice s8 (pins moved with its netlist): global route overflow 18662 tracks between slices 1 and 2; stopped in the detailed route
 slice_route_7,inr_slice,route,7.0,0,8.0,,0,,94757,a467fbd,build s8: age steps of 256 cycles and a repair share of 9%; utilization 62.4%; SLVT 24.2%; pins moved with the netlist
 slice_route_7,inr_slice,route,0.9,0,8.6,,0,,93636,7c43f8f,build s9: signal pins from slice s6's table; utilization 62.1%; SLVT 22.3%; placement -12.8 ps
+slice_route_8,inr_slice,route,2.2,0,8.5,,0,,94806,856c8bf,build s10: repair share 6%; utilization 64.1% (fail); SLVT 25.5%; placement -1.6 ps; built again on a new machine with the same figures
+slice_route_8,inr_slice,floorplan,,,,,,,,856c8bf,build s11 (repair share 8%; not committed): die 235.98 x 153.36 um; utilization 62.4%; set aside since it makes the top's die 980 um high
+slice_route_8,inr_slice,route,2.5,0,9.0,,0,,94030,ea6c560,build s12: width from the stepped height; repair share 7.5%; utilization 63.3%; SLVT 27.8%; placement +0.1 ps
+top_route_20,inr_top,route,-247,,,16800,720,,,7c43f8f,slice s9 (die 980 um high): setup after the global route's repair; stopped in the closing stage
+top_route_21,inr_top,closing,-89.1,-4133,-0.2,10109,466,,199937,856c8bf,slice s10: overflow in the channel between slices 1 and 2; shift hold +19.0/-0.2; built again to the repaired global route with the same figures
+top_route_22,inr_top,route,,,,15658,,,,856c8bf,experiment on slice s11 (not committed): stopped after the global route
+top_route_23,inr_top,closing,-79.5,-6614.9,1.0,16,426,,217780,e2ca6cc,slice s12 with the west leg's upper row mirrored: shift hold +19.6/+8.3; insertion 616 ps skew 77 ps; forwarded clocks within 8.3 ps; SLVT 27.6%
+top_route_24,inr_top,route,,,,28862,,,,e2ca6cc,experiment (not committed): slice abstract as drawn within 2 um of its edge; global route overflow in the channel between the west leg's columns; stopped by the flow
