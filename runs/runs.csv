@@ -145,3 +145,4 @@ top_route_21,inr_top,closing,-89.1,-4133,-0.2,10109,466,,199937,856c8bf,slice s1
 top_route_22,inr_top,route,,,,15658,,,,856c8bf,experiment on slice s11 (not committed): stopped after the global route
 top_route_23,inr_top,closing,-79.5,-6614.9,1.0,16,426,,217780,e2ca6cc,slice s12 with the west leg's upper row mirrored: shift hold +19.6/+8.3; insertion 616 ps skew 77 ps; forwarded clocks within 8.3 ps; SLVT 27.6%
 top_route_24,inr_top,route,,,,28862,,,,e2ca6cc,experiment (not committed): slice abstract as drawn within 2 um of its edge; global route overflow in the channel between the west leg's columns; stopped by the flow
+slice_signoff_7,inr_slice,signoff,16.3,,8.3,,0,14750,,ea6c560,whole run on s12 at three jobs: SIGNOFF PASS in 12870 s; IR 0.73%/0.72%; mutants 26/30 17/20; coverage 99.79/99.53
