@@ -10,7 +10,7 @@ takes half the width and 60% of the height, and hands over the reference
 clock at the notch's inside corner. The die is a polygon in the layout
 database, so the notch holds no rows, no wires and no pins. The outline
 follows from the slice's abstract by the rules of section 4. The figures below
-are those of the present abstract (234.47 x 151.20 um).
+are those of the present abstract (237.11 x 151.20 um, slice s12).
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ are those of the present abstract (234.47 x 151.20 um).
      - 2.16 um
      - eight rows
    * - Rows
-     - 394,100 um2
+     - 393,225 um2
      - after cuts around macros and the PLL's keep-out
 
 2 Slice blocks
@@ -155,7 +155,7 @@ height h, the channel c of 24 um and a side margin of 9 um:
 - height = the larger of (18 + 2h + c + 40) / 0.4 and
   (2h + c + 92 + 92) / 0.6, rounded up to 10 um.
 
-The present abstract (234.47 x 151.20 um) gives 1,040 x 970 um, against
+The present abstract (237.11 x 151.20 um, slice s12) gives 1,040 x 970 um, against
 1,000 x 940 um with 12 um channels. The slice of the plan, 180 x 115 um, gave
 780 x 730 um with 12 um channels.
 
