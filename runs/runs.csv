@@ -146,3 +146,7 @@ top_route_22,inr_top,route,,,,15658,,,,856c8bf,experiment on slice s11 (not comm
 top_route_23,inr_top,closing,-79.5,-6614.9,1.0,16,426,,217780,e2ca6cc,slice s12 with the west leg's upper row mirrored: shift hold +19.6/+8.3; insertion 616 ps skew 77 ps; forwarded clocks within 8.3 ps; SLVT 27.6%
 top_route_24,inr_top,route,,,,28862,,,,e2ca6cc,experiment (not committed): slice abstract as drawn within 2 um of its edge; global route overflow in the channel between the west leg's columns; stopped by the flow
 slice_signoff_7,inr_slice,signoff,16.3,,8.3,,0,14750,,ea6c560,whole run on s12 at three jobs: SIGNOFF PASS in 12870 s; IR 0.73%/0.72%; mutants 26/30 17/20; coverage 99.79/99.53
+top_signoff_23,inr_top,signoff,,,,,,,,e2ca6cc,clocks sdc constrained exceptions on top route 23 at two jobs: no verdict at the time of the record (constraint audit after 3 h 25 min)
+top_signoff_24,inr_top,signoff,-69.5,-4747,-4.2,,,,,e2ca6cc,slack electrical corners parasitics on top route 23 at one job: electrical corners parasitics pass; setup 138 ends; hold 7 ends; shift hold +8.0; 3985 s
+top_signoff_25,inr_top,signoff,,,,,,,,e2ca6cc,ir and power on top route 23 at two jobs: power and VDDA pass; VDD 3.19% (22.4 mV) VSS 3.03% (21.2 mV) in the south leg's link band; 153.8 mW; 6248 s; a first run was stopped for memory after power passed
+top_signoff_26,inr_top,signoff,,,,,,,,9fc9ab2,lock design bench coverage mutants goals at two jobs: lock and design pass; no verdict at the time of the record
