@@ -79,7 +79,7 @@ Apart from top sign-off 26, still running, the layout checks
 (placement, macros, grid, routing, antenna, structure, crossings, frozen,
 rebuilt, levels, size, rtl, equiv, gatesim), DRC and LVS were not run on
 top route 23. The machine's memory was held by the runs above and slice
-sign-off 7 for the session, the layout checks needed more than the
+sign-off 7 while these runs went on, the layout checks needed more than the
 machine's 47 GB beside a timing run before (top sign-off 22), LVS alone
 grew to 47 GB (top sign-offs 4 and 15), and the DRC check needs about nine
 hours.
