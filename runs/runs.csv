@@ -149,4 +149,4 @@ slice_signoff_7,inr_slice,signoff,16.3,,8.3,,0,14750,,ea6c560,whole run on s12 a
 top_signoff_23,inr_top,signoff,,,,,,,,e2ca6cc,clocks sdc constrained exceptions on top route 23 at two jobs: no verdict at the time of the record (constraint audit after 3 h 25 min)
 top_signoff_24,inr_top,signoff,-69.5,-4747,-4.2,,,,,e2ca6cc,slack electrical corners parasitics on top route 23 at one job: electrical corners parasitics pass; setup 138 ends; hold 7 ends; shift hold +8.0; 3985 s
 top_signoff_25,inr_top,signoff,,,,,,,,e2ca6cc,ir and power on top route 23 at two jobs: power and VDDA pass; VDD 3.19% (22.4 mV) VSS 3.03% (21.2 mV) in the south leg's link band; 153.8 mW; 6248 s; a first run was stopped for memory after power passed
-top_signoff_26,inr_top,signoff,,,,,,,,9fc9ab2,lock design bench coverage mutants goals at two jobs: lock and design pass; no verdict at the time of the record
+top_signoff_26,inr_top,signoff,,,,,,,,9fc9ab2,lock design bench coverage mutants goals at two jobs: 5 pass; goals open (rsp_to_axi 20); mutants 29/30 14/20; coverage 99.85/99.30; 2532 s

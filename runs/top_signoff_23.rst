@@ -67,15 +67,20 @@ slices 2 and 0 (top sign-off 19); the grid over the slices of commit
 
 Top sign-off 23 had finished the timing sessions of both modes and was
 auditing the func mode's constraints at SS when this record was written;
-it has no verdict here. A run of the function checks (lock, design, bench,
-coverage, mutants, goals, at two jobs, top sign-off 26) started after top
-sign-off 25 had ended and had passed lock and design; it has no verdict
-here either.
+it has no verdict here. Top sign-off 26 (lock, design, bench, coverage, mutants, goals at two
+jobs, commit 9fc9ab2, 2,532 s, started after top sign-off 25) passed bench
+(17 runs), coverage (99.85% of lines, 99.30% of branches) and mutants (29
+of 30, 14 of 20 against the bar of 70%) and left the goal
+``bench_rsp_to_axi_cycles`` open at 20 cycles against 16. Among the
+survivors, mutant 90 holds the plain tick of started entries at 0 in the
+scoreboard, so that a started chunk that loses flits never times out; no
+top bench run shows it. Whether the slice benches catch the same mutation
+was not checked, since slice sign-off 7 drew other mutants.
 
 3 Not run
 =========
 
-Apart from top sign-off 26, still running, the layout checks
+The layout checks
 (placement, macros, grid, routing, antenna, structure, crossings, frozen,
 rebuilt, levels, size, rtl, equiv, gatesim), DRC and LVS were not run on
 top route 23. The machine's memory was held by the runs above and slice
