@@ -39,6 +39,7 @@ $(call stamp,$(SLICE_CTS)):       $(SLICE_CTS)
 $(call stamp,$(SLICE_ROUTED)):    $(SLICE_ROUTED)
 $(call stamp,$(SLICE_DEF)):       $(SLICE_DEF)
 $(call stamp,$(SLICE_SPEF)):      $(SLICE_SPEF)
+$(call stamp,$(SLICE_GDS)):       $(SLICE_GDS)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -117,7 +118,8 @@ $(SLICE_GDS): $(call stamp,$(SLICE_DEF) flow/slice/gds.py)
 # One session for each corner; the typical one also writes the LEF.
 views-slice: $(SLICE_LEF)
 
-$(SLICE_LEF): $(call stamp,$(SLICE_ROUTED) $(SLICE_SPEF) $(SLICE_SDC) flow/slice/abstract.tcl flow/slice/config.tcl)
+$(SLICE_LEF): $(call stamp,$(SLICE_ROUTED) $(SLICE_SPEF) $(SLICE_SDC) $(SLICE_GDS) flow/slice/abstract.tcl \
+                            flow/slice/abstract_edges.py flow/slice/config.tcl)
 	mkdir -p $(SLICE_VIEWS)
 	for corner in SS FF; do \
 	    $(SLICE_FLOW_ENV) VIEW_CORNER=$$corner $(PNR_RUN) flow/slice/abstract.tcl \
@@ -125,6 +127,7 @@ $(SLICE_LEF): $(call stamp,$(SLICE_ROUTED) $(SLICE_SPEF) $(SLICE_SDC) flow/slice
 	done
 	$(SLICE_FLOW_ENV) VIEW_CORNER=TT VIEW_LEF=1 $(PNR_RUN) flow/slice/abstract.tcl \
 	    > $(SLICE_VIEWS)/abstract_TT.log 2>&1 || (tail -20 $(SLICE_VIEWS)/abstract_TT.log; exit 1)
+	python3 flow/slice/abstract_edges.py $(SLICE_LEF) $(SLICE_GDS)
 	ls -l $(SLICE_VIEWS)
 
 # ------------------------------------------------------------------------------
