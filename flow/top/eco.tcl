@@ -2,7 +2,8 @@
 # eco.tcl: top closing on the routed database, fill and final views
 # ==============================================================================
 # Starts from the detailed route (5_3_detailed.odb) and works on extracted wires:
-#   1 hold padding: hold buffers on failing setup paths go where hold keeps slack without them;
+#   1 hold padding: hold buffers on failing setup paths go where hold keeps slack without them,
+#     and on the AXI and descriptor ports' failing paths they go, the inputs' ends padded alone;
 #   2 threshold voltages: SLVT cells with setup slack to spare become LVT, in place;
 #     then the clock stages of the latest registers are upsized (insertion, port skew);
 #   3 timing and limits: repair on extracted wires, routed again after each round; nets that
@@ -442,7 +443,7 @@ proc size_late_clock_paths {aim_ps rounds} {
             set best_delay 0
             foreach stage [clock_path_buffers $pin] {
                 lassign $stage inst delay
-                # The tree's port skew buffers keep their delay.
+                # The tree's port skew buffers keep their delay (ODB-0368 stopped the stage).
                 if {[$inst isDoNotTouch]} continue
                 set index [lsearch $clock_masters [[$inst getMaster] getName]]
                 if {$index < 0 || $index == [llength $clock_masters] - 1} continue
@@ -512,138 +513,18 @@ extract_for_timing 5_4_released
 report_stage "eco released"
 
 # ------------------------------------------------------------------------------
-# 1b Port registers and their hold padding
+# 1b Hold padding on the ports' paths
 # ------------------------------------------------------------------------------
 # The AXI and descriptor ports count from the register clock pin nearest the mean arrival,
 # with no credit for the clock path that it shares with the port register: with the 5%
 # derates that costs about 50 ps of setup at SS, and hold needs about as much data delay at
-# FF. Two things then took the rest of the ports' budgets on top route 25:
-# - The routed tree reached the merges' front selects up to 46 ps before that pin, although
-#   the tree's estimate had them within 15 ps of the mean.
-# - Hold padding that the repairs left on the ports' paths: 95 ps of it on axi2_wready's
-#   shared fan-out on top route 23, where every end takes it, and 108 ps behind
-#   u_merge1.slot_q[500] on axi1_wdata[436] on top route 25, whose other input met hold
-#   with 10.6 ps to spare and no padding.
-# Each leaf of the port registers that is still early at both corners takes a delay buffer
-# ahead of those registers, in two rounds, each buffer of the master whose delay at SS is
-# nearest to the leaf's miss. Hold buffers on a failing setup path from or to these ports are
-# taken out whatever their hold slack, and each of the inputs' ends that then misses hold at
-# FF gets its own delay buffers at its pin, up to +12 ps where its setup slack allows.
-
-# Clock arrival of a pin at each scene, midway between early and late.
-proc clock_arrival {pin clock} {
-    set head  "($clock ^) r "
-    set times {}
-    foreach corner {slow fast} {
-        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-        set at [string first $head $text]
-        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
-            dict set times $corner [expr {($early + $late) / 2}]
-        }
-    }
-    return $times
-}
-
-# Leaf nets of the registers that the ports reach or leave, with those registers' clock pins.
-proc port_register_leaves {patterns} {
-    set inputs  [get_ports -quiet -filter "direction==input" $patterns]
-    set outputs [get_ports -quiet -filter "direction==output" $patterns]
-    set ends    [concat [get_fanin -to $outputs -flat -startpoints_only] [get_fanout -from $inputs -flat -endpoints_only]]
-    set block   [ord::get_db_block]
-    set leaves  [dict create]
-    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $ends] -filter "is_clock==1 && direction==input"] {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-        if {$net eq "NULL"} continue
-        dict lappend leaves [$net getName] [get_full_name $pin]
-    }
-    return $leaves
-}
-
-# A leaf's offset from the mean at each corner, over up to four of its registers.
-proc leaf_offset {pins means} {
-    set sums {slow 0.0 fast 0.0}
-    set count 0
-    set step [expr {max(1, [llength $pins] / 4)}]
-    for {set k 0} {$k < [llength $pins]} {incr k $step} {
-        set times [clock_arrival [get_pins [lindex $pins $k]] core_clk]
-        if {[dict size $times] != 2} continue
-        dict for {corner time} $times { dict set sums $corner [expr {[dict get $sums $corner] + $time}] }
-        incr count
-    }
-    if {!$count} { return {} }
-    dict map {corner sum} $sums { expr {$sum / $count - [dict get $means $corner]} }
-}
-
-# Delay at SS of each delay master driving a leaf, about as the tree's own leaves load it.
-set skew_masters {BUFx2_ASAP7_75t_SL 14.0 BUFx2_ASAP7_75t_L 18.0 BUFx2_ASAP7_75t_R 24.0}
-
-# One round: a buffer ahead of each early leaf's port registers. Returns the nets touched.
-proc skew_port_leaves {patterns round tolerance} {
-    global skew_masters
-    set block [ord::get_db_block]
-    set means [dict create slow [mean_clock_arrival core_clk slow] fast [mean_clock_arrival core_clk fast]]
-    puts [format "eco: skew round %d, mean register arrival slow %.1f ps, fast %.1f ps" $round \
-              [dict get $means slow] [dict get $means fast]]
-    set touched {}
-    set added 0
-    set early 0
-    dict for {net pins} [port_register_leaves $patterns] {
-        set offset [leaf_offset $pins $means]
-        if {![llength $offset]} continue
-        set slow [dict get $offset slow]
-        set fast [dict get $offset fast]
-        if {$slow >= -$tolerance || $fast >= 0} continue
-        incr early
-        set master ""
-        set best 1e9
-        foreach {name delay} $skew_masters {
-            if {abs($slow + $delay) < $best} { set best [expr {abs($slow + $delay)}]; set master $name }
-        }
-        # The buffer takes the pins that the leaf drives among the port registers, or, where
-        # an earlier round put a buffer there, that buffer's input.
-        set loads {}
-        foreach pin $pins {
-            set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
-            set iterm [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]
-            set driver NULL
-            foreach other [[$iterm getNet] getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
-            if {$driver ne "NULL" && [string match port_skew* [$driver getName]]} {
-                set input [get_full_name [get_pins [$driver getName]/A]]
-                if {$input ni $loads} { lappend loads $input }
-            } else {
-                lappend loads $pin
-            }
-        }
-        set xs {}
-        set ys {}
-        foreach load $loads {
-            lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $load]]]] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set dbu  [$block getDbUnitsPerMicron]
-        set x    [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
-        set y    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
-        set name port_skew_eco_${round}_$added
-        set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] -location [list $x $y] \
-                        -buffer_name $name -net_name $name]
-        set inst [$block findInst [get_full_name $buffer]]
-        set_dont_touch [get_cells [$inst getName]]
-        foreach iterm [$inst getITerms] {
-            set net_of [$iterm getNet]
-            if {$net_of eq "NULL" || [$net_of getSigType] in {POWER GROUND}} continue
-            $net_of setSigType CLOCK
-            lappend touched [$net_of getName]
-        }
-        puts [format "eco: leaf %s early by %.1f ps slow, %.1f ps fast: %s" $net [expr {-$slow}] [expr {-$fast}] $master]
-        incr added
-    }
-    puts "eco: skew round $round, $early leaves early, $added buffers"
-    return $touched
-}
-
+# FF. Hold padding that the repairs left on the ports' paths then took the rest of their
+# budgets: 95 ps of it on axi2_wready's shared fan-out on top route 23, where every end takes
+# it, and 108 ps behind u_merge1.slot_q[500] on axi1_wdata[436] on top route 25, whose other
+# input met hold with 10.6 ps to spare and no padding. Hold buffers on a failing setup path
+# from or to these ports are taken out whatever their hold slack, and each of the inputs'
+# ends that then misses hold at FF gets its own delay buffers at its pin, up to +12 ps where
+# its setup slack allows; the repair on extracted wires pads the outputs.
 proc port_hold_buffers {patterns} {
     set inputs  [get_ports -quiet -filter "direction==input" $patterns]
     set outputs [get_ports -quiet -filter "direction==output" $patterns]
@@ -714,19 +595,11 @@ foreach pin [get_fanout -from [get_ports -filter "direction==input" $port_patter
 }
 
 global_route -start_incremental
-set touched [skew_port_leaves $port_patterns 1 10.0]
-lappend touched {*}[take_out_hold_buffers [port_hold_buffers $port_patterns]]
+set touched [take_out_hold_buffers [port_hold_buffers $port_patterns]]
 detailed_placement
 route_again $touched
-extract_for_timing 5_4_ports_1
-report_stage "eco ports 1"
-
-global_route -start_incremental
-set touched [skew_port_leaves $port_patterns 2 10.0]
-detailed_placement
-route_again $touched
-extract_for_timing 5_4_ports_2
-report_stage "eco ports 2"
+extract_for_timing 5_4_ports_free
+report_stage "eco ports free"
 
 global_route -start_incremental
 set touched [pad_hold fast 10.0 12.0 11.0 25.0 BUFx2_ASAP7_75t_R $input_ends]
