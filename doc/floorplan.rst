@@ -348,7 +348,16 @@ top's flops. The settings of the tree are listed below.
 
 The builder's default distance gave stages about 60 um apart and 27 levels to
 the far ends of the L, and a tree built with the data paths came about 120 ps
-later everywhere. The targets across both levels are 650 ps of insertion
+later everywhere.
+
+The AXI and descriptor ports count from the register clock pin nearest the
+mean arrival of the top's registers. After the tree, each leaf of the
+registers that these ports reach or leave that stands over 10 ps before the
+mean at both corners takes delay buffers ahead of those registers, measured
+on the tree's estimate. The closing stage then takes out the hold buffers on
+these ports' failing setup paths and pads each input's end that misses hold at
+its own pin, so that an end with one gate behind its input no longer pads the
+fan-out that it shares with ends four gates deep. The targets across both levels are 650 ps of insertion
 from ``clk_out`` and 120 ps of skew. The figures of the present layout are in
 the run record Top route 2.
 
@@ -370,3 +379,12 @@ slice on M7, the only free layer over it. The span holds 1,258 M7 tracks for
 about 1,260 wires, so the rest must spread sideways in the channel first.
 With 12 um channels the global route overflowed there. With 24 um channels
 it closes with every gcell edge within its free tracks.
+
+The slice's pins are 0.024 um wide at a pitch of 0.096 um on M5, along its
+north and south edges. The abstract writer grows the slice's shapes until
+neighbours merge, which covers the pin rows, pins and gaps alike, and the
+router then read every wire that reaches a pin as a short. In a strip 0.3 um
+deep along each pin edge, the abstract's M4 to M6 obstructions are therefore
+replaced by the shapes of the slice's GDS: a shape that touches a pin on its
+layer is that pin's own wire and joins its port, and every other shape stays
+an obstruction (``flow/slice/abstract_edges.py``).
