@@ -443,6 +443,8 @@ proc size_late_clock_paths {aim_ps rounds} {
             set best_delay 0
             foreach stage [clock_path_buffers $pin] {
                 lassign $stage inst delay
+                # The tree's port skew buffers keep their delay (ODB-0368 stopped the stage).
+                if {[$inst isDoNotTouch]} continue
                 set index [lsearch $clock_masters [[$inst getMaster] getName]]
                 if {$index < 0 || $index == [llength $clock_masters] - 1} continue
                 if {$delay > $best_delay} { set best $inst; set best_delay $delay }
@@ -461,12 +463,7 @@ proc size_late_clock_paths {aim_ps rounds} {
         dict for {name master} $swaps {
             set inst [$block findInst $name]
             puts "eco: clock stage $name [[$inst getMaster] getName] -> $master"
-            # The tree's port skew buffers are kept from repair, and may be upsized here
-            # (on top route 28 the latest registers, 33 over 650 ps, stood behind one).
-            set kept [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
             $inst swapMaster [[ord::get_db] findMaster $master]
-            $inst setDoNotTouch $kept
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend touched [[$iterm getNet] getName] }
             }
