@@ -150,3 +150,9 @@ top_signoff_23,inr_top,signoff,,,,,,,,e2ca6cc,clocks sdc constrained exceptions 
 top_signoff_24,inr_top,signoff,-69.5,-4747,-4.2,,,,,e2ca6cc,slack electrical corners parasitics on top route 23 at one job: electrical corners parasitics pass; setup 138 ends; hold 7 ends; shift hold +8.0; 3985 s
 top_signoff_25,inr_top,signoff,,,,,,,,e2ca6cc,ir and power on top route 23 at two jobs: power and VDDA pass; VDD 3.19% (22.4 mV) VSS 3.03% (21.2 mV) in the south leg's link band; 153.8 mW; 6248 s; a first run was stopped for memory after power passed
 top_signoff_26,inr_top,signoff,,,,,,,,9fc9ab2,lock design bench coverage mutants goals at two jobs: 5 pass; goals open (rsp_to_axi 20); mutants 29/30 14/20; coverage 99.85/99.30; 2532 s
+top_route_25,inr_top,closing,-80.0,-11000.9,-0.6,10,403,,198757,4cb451e,experiment (not committed): port leaf balancing after the tree and the inputs' hold buffers taken out in the closing stage; old slice abstract; shift hold +18.9/+4.7
+top_route_26,inr_top,route,-102.5,-41513.2,-8.6,25,0,,196727,42d326a,slice abstract with its pin rows drawn as laid out: detailed route 8 markers and 0 after the closing pass; stopped in the closing stage (ODB-0368 on a port skew buffer)
+top_route_27,inr_top,closing,-55.3,-10798.9,-0.2,25,8,,198310,2f2065d,ports' hold buffers taken out and port leaves delayed in the closing stage: insertion 674 ps skew 98 ps (fail); flat setup -104.8 hold -5.3
+top_route_28,inr_top,closing,-55.2,-5756.5,1.2,25,8,,197988,655ca11,layout of record: shift hold +21.5/+8.2; insertion 656 ps skew 69 ps (fail vs 650); flat setup -58.7 hold -5.2 shift hold -5.2; fwd clocks within 12.2 ps; 36 scan chains pass; SLVT 28.3%
+top_route_29,inr_top,closing,-117.2,-21894.9,1.1,25,,,216711,29ae133,tree without port leaf balancing: global route repaired -137.4 ps (total -138063 ps)
+top_route_30,inr_top,closing,-58.1,-5699.0,1.3,25,8,,198003,aef22f7,clock sizing may upsize port skew buffers: insertion 651 ps skew 63 ps (fail); flat setup -60.4 hold -5.1

@@ -44,9 +44,9 @@ inputs changed.
      - the tree as on top route 23 (no port leaf balancing)
      - GDS
    * - Top route 30
-     - see section 4
+     - aef22f7
      - the closing stage's clock sizing may upsize port skew buffers
-     - see section 4
+     - GDS
 
 2 Results
 =========
@@ -188,4 +188,18 @@ outputs' padding was not made to cover flat timing's reference.
 4 Top route 30
 ==============
 
-See the record's last section once the run has ended.
+Top route 30 lets the closing stage's clock sizing upsize the tree's port
+skew buffers. Its flow figures: setup -58.1 ps (total -5,699 ps), hold
++1.3 ps; ``make check-clock-top`` reads 651 ps of insertion at SS (limit
+650 ps) and 63 ps of skew, and flat timing -60.4 ps of func setup at the
+slow corner and -5.1 ps of hold at the fast one. Neither it nor top route 28 meets the insertion
+limit, and top route 28 has the better setup, so commit bfdfd40 takes
+the closing stage back to commit 655ca11's, and top route 28 is the layout
+of record.
+
+5 The layout of record
+======================
+
+Top route 28 is built by commit 655ca11, whose flow files equal those of
+the commits after it that carry this record. Its sign-off runs are in
+runs/top_signoff_27.rst.
