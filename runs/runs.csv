@@ -156,3 +156,11 @@ top_route_27,inr_top,closing,-55.3,-10798.9,-0.2,25,8,,198310,2f2065d,ports' hol
 top_route_28,inr_top,closing,-55.2,-5756.5,1.2,25,8,,197988,655ca11,layout of record: shift hold +21.5/+8.2; insertion 656 ps skew 69 ps (fail vs 650); flat setup -58.7 hold -5.2 shift hold -5.2; fwd clocks within 12.2 ps; 36 scan chains pass; SLVT 28.3%
 top_route_29,inr_top,closing,-117.2,-21894.9,1.1,25,,,216711,29ae133,tree without port leaf balancing: global route repaired -137.4 ps (total -138063 ps)
 top_route_30,inr_top,closing,-58.1,-5699.0,1.3,25,8,,198003,aef22f7,clock sizing may upsize port skew buffers: insertion 651 ps skew 63 ps (fail); flat setup -60.4 hold -5.1
+top_signoff_27,inr_top,signoff,-57.4,,,,,,,2f2065d,slack electrical corners parasitics on top route 27 at two jobs: stopped after about 50 min once top route 27 was set aside; func SS setup read from its report
+top_signoff_28,inr_top,signoff,,,,,,,,2f2065d,clocks sdc constrained exceptions on top route 27 at two jobs: stopped with top sign-off 27; no verdict
+top_signoff_29,inr_top,signoff,-57.4,-4905,-6.1,,,,,655ca11,slack electrical corners parasitics on top route 28 at two jobs: electrical corners parasitics pass; setup 257 ends; hold 13 ends; shift hold +8.5; 2255 s
+top_signoff_30,inr_top,signoff,,,,,,,,655ca11,clocks sdc constrained exceptions on top route 28 at two jobs: stopped after 1 h 50 min without a verdict (constraint audit of func SS after 73 min)
+top_signoff_31,inr_top,signoff,,,,,,,,655ca11,ir and power on top route 28 at two jobs: power and VDDA pass; VDD 3.226% (22.6 mV) VSS 3.057% (21.4 mV) in the south leg's link band; 145.2 mW; 4242 s
+top_signoff_32,inr_top,signoff,,,,,,,,655ca11,layout and logic checks on top route 28 at two jobs: size structure crossings pass; antenna frozen rebuilt N/A; ended by the kernel for memory (26.2 GB) during the routing check's trace after 1179 s
+top_signoff_33,inr_top,signoff,,,,,,,,655ca11,placement macros grid levels equiv on top route 28 at two jobs: placement macros grid equiv pass; levels fails (no whole slice run on this build of the slice GDS); 1312 s
+top_signoff_34,inr_top,signoff,,,,,,,,655ca11,routing alone on top route 28 at one job: stopped without a verdict for want of time
