@@ -11,6 +11,9 @@ added to its port, and every other shape stays an obstruction. Obstructions
 outside the strips are kept as written.
 
 Usage: python3 abstract_edges.py LEF GDS   (the LEF is rewritten in place)
+
+Seen failing on bad inputs: a LEF without an OBS section, and a LEF with no
+signal pin on an edge.
 """
 
 import re
