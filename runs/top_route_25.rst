@@ -200,6 +200,7 @@ of record.
 5 The layout of record
 ======================
 
-Top route 28 is built by commit 655ca11, whose flow files equal those of
-the commits after it that carry this record. Its sign-off runs are in
+Top route 28 is built by commit 655ca11. The commits after it that carry
+this record change its flow files in one comment only (commit cc6842b, in
+flow/slice/abstract_edges.py). Its sign-off runs are in
 runs/top_signoff_27.rst.
